@@ -1,0 +1,354 @@
+// Frame writer
+
+module brume_frame_writer (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+    input  logic         scan_lock,
+    input  logic         secret_clear,
+
+    input  logic [3:0]   slot_ready,
+    input  logic [3:0]   slot_released,
+    input  logic [31:0]  slot_frames,
+    input  logic         discard,
+
+    output logic         read_request,
+    output logic [1:0]   read_slot,
+    output logic [8:0]   read_index,
+    input  logic [127:0] read_data,
+    input  logic [31:0]  read_address,
+
+    output logic         send_start,
+    output logic [1:0]   send_start_slot,
+    output logic         send_done,
+    output logic [1:0]   send_done_slot,
+    output logic         frame_taken,
+
+    output logic         fw_valid,
+    input  logic         fw_ready,
+    output logic [31:0]  fw_addr,
+    output logic [127:0] fw_data,
+    output logic         fw_last
+);
+
+    localparam int BUFFER_DEPTH = 3;
+
+    logic         buffer_clock;
+    logic         buffer_enable;
+
+    logic [1:0]   send_pointer_q;
+    logic [3:0]   started_q;
+    logic         reading_q;
+    logic [1:0]   read_slot_q;
+    logic [8:0]   read_index_q;
+    logic [8:0]   read_final_q;
+    logic [2:0]   credit_q;
+    logic         take_q;
+
+    logic         issue;
+    logic         issue_final;
+    logic         start;
+    logic [7:0]   start_frames;
+    logic [7:0]   frames_minus_one;
+
+    logic         memory_valid_q;
+    logic [1:0]   memory_slot_q;
+    logic         memory_first_q;
+    logic         memory_final_q;
+    logic         memory_frame_q;
+    logic         memory_last_q;
+    logic         capture_valid_q;
+    logic [1:0]   capture_slot_q;
+    logic         capture_first_q;
+    logic         capture_final_q;
+    logic         capture_frame_q;
+    logic         capture_last_q;
+
+    logic         incoming;
+    logic [31:0]  incoming_address;
+    logic [31:0]  address_latch_q;
+
+    logic [BUFFER_DEPTH-1:0][127:0] buffer_data_q;
+    logic [BUFFER_DEPTH-1:0][31:0]  buffer_address_q;
+    logic [BUFFER_DEPTH-1:0][1:0]   buffer_slot_q;
+    logic [BUFFER_DEPTH-1:0]        buffer_first_q;
+    logic [BUFFER_DEPTH-1:0]        buffer_final_q;
+    logic [BUFFER_DEPTH-1:0]        buffer_last_q;
+    logic [1:0]   head_q;
+    logic [1:0]   tail_q;
+    logic [1:0]   count_q;
+
+    logic         out_full_q;
+    logic         fw_valid_q;
+    logic [127:0] out_data_q;
+    logic [31:0]  out_address_q;
+    logic [1:0]   out_slot_q;
+    logic         out_first_q;
+    logic         out_final_q;
+    logic         out_last_q;
+
+    logic         take;
+    logic         out_free;
+    logic         pop;
+    logic         bypass;
+    logic         push;
+    logic         out_full_next;
+    logic [1:0]   out_slot_next;
+    logic         out_first_next;
+    logic         held;
+    logic         fw_valid_next;
+    logic         offer_new;
+
+    logic         send_start_q;
+    logic [1:0]   send_start_slot_q;
+    logic         send_done_q;
+    logic [1:0]   send_done_slot_q;
+    logic         frame_taken_q;
+
+    // Count free buffer places, returning a credit the cycle after a take
+    assign issue = reading_q & ((credit_q != 3'd0) | take_q) & ~discard;
+    assign issue_final = issue & (read_index_q == read_final_q);
+
+    // Start reading the next slot in order
+    assign start = slot_ready[send_pointer_q] & ~started_q[send_pointer_q] & (~reading_q | issue_final) & ~discard;
+    assign start_frames = slot_frames[8 * send_pointer_q +: 8];
+    assign frames_minus_one = start_frames - 8'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_pointer_q <= '0;
+            started_q <= '0;
+            reading_q <= 1'b0;
+            read_slot_q <= '0;
+            read_index_q <= '0;
+            read_final_q <= '0;
+            credit_q <= 3'(BUFFER_DEPTH + 1);
+            take_q <= 1'b0;
+        end else begin
+            take_q <= take;
+            credit_q <= credit_q + {2'b00, take_q} - {2'b00, issue};
+
+            if (discard) begin
+                reading_q <= 1'b0;
+                started_q <= '0;
+            end else if (start) begin
+                reading_q <= 1'b1;
+                read_slot_q <= send_pointer_q;
+                read_index_q <= '0;
+                read_final_q <= {frames_minus_one[6:0], 2'b11};
+                send_pointer_q <= send_pointer_q + 2'd1;
+                started_q[send_pointer_q] <= 1'b1;
+            end else if (issue_final) begin
+                reading_q <= 1'b0;
+            end else if (issue) begin
+                read_index_q <= read_index_q + 9'd1;
+            end
+
+            // Rearm a slot once its last beat is taken
+            if (send_done_q & ~discard) begin
+                started_q[send_done_slot_q] <= 1'b0;
+            end
+        end
+    end
+
+    assign read_request = issue;
+    assign read_slot = read_slot_q;
+    assign read_index = read_index_q;
+
+    // Follow each beat through the SRAM and its capture register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_valid_q <= 1'b0;
+            memory_slot_q <= '0;
+            memory_first_q <= 1'b0;
+            memory_final_q <= 1'b0;
+            memory_frame_q <= 1'b0;
+            memory_last_q <= 1'b0;
+            capture_valid_q <= 1'b0;
+            capture_slot_q <= '0;
+            capture_first_q <= 1'b0;
+            capture_final_q <= 1'b0;
+            capture_frame_q <= 1'b0;
+            capture_last_q <= 1'b0;
+        end else begin
+            memory_valid_q <= issue;
+            memory_slot_q <= read_slot_q;
+            memory_first_q <= read_index_q == 9'd0;
+            memory_final_q <= read_index_q == read_final_q;
+            memory_frame_q <= read_index_q[1:0] == 2'd0;
+            memory_last_q <= read_index_q[1:0] == 2'd3;
+            capture_valid_q <= memory_valid_q & ~discard;
+            capture_slot_q <= memory_slot_q;
+            capture_first_q <= memory_first_q;
+            capture_final_q <= memory_final_q;
+            capture_frame_q <= memory_frame_q;
+            capture_last_q <= memory_last_q;
+        end
+    end
+
+    // Attach the frame address to every beat of the frame
+    assign incoming = capture_valid_q & ~discard;
+    assign incoming_address = capture_frame_q ? read_address : address_latch_q;
+
+    // Gate the beat buffer while it is empty
+    assign buffer_enable = capture_valid_q | out_full_q | secret_clear;
+
+    brume_clock_gate buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_enable),
+        .test_enable (test_mode),
+        .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            address_latch_q <= '0;
+        end else if (capture_valid_q & capture_frame_q) begin
+            address_latch_q <= read_address;
+        end
+    end
+
+    // Skid buffer and output register
+    // fw_ready reaches only the output register load and the buffer pointers.
+    // Every read is covered by a credit, so a beat never arrives at a full buffer.
+    assign take = fw_valid_q & fw_ready;
+    assign out_free = ~out_full_q | take;
+    assign pop = out_free & (count_q != 2'd0);
+    assign bypass = out_free & (count_q == 2'd0) & incoming;
+    assign push = incoming & ~bypass;
+
+    // Write each incoming beat at the tail, kept only when pushed
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_data_q <= '0;
+            buffer_address_q <= '0;
+            buffer_slot_q <= '0;
+            buffer_first_q <= '0;
+            buffer_final_q <= '0;
+            buffer_last_q <= '0;
+        end else if (secret_clear) begin
+            buffer_data_q <= '0;
+        end else if (incoming) begin
+            buffer_data_q[tail_q] <= read_data;
+            buffer_address_q[tail_q] <= incoming_address;
+            buffer_slot_q[tail_q] <= capture_slot_q;
+            buffer_first_q[tail_q] <= capture_first_q;
+            buffer_final_q[tail_q] <= capture_final_q;
+            buffer_last_q[tail_q] <= capture_last_q;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_q <= '0;
+            tail_q <= '0;
+            count_q <= '0;
+        end else if (discard) begin
+            head_q <= '0;
+            tail_q <= '0;
+            count_q <= '0;
+        end else begin
+            if (pop) begin
+                head_q <= (head_q == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : head_q + 2'd1;
+            end
+            if (push) begin
+                tail_q <= (tail_q == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : tail_q + 2'd1;
+            end
+            count_q <= count_q + {1'b0, push} - {1'b0, pop};
+        end
+    end
+
+    // Choose the next beat for the output register
+    always_comb begin
+        held = fw_valid_q & ~take;
+        if (discard) begin
+            out_full_next = held;
+            out_slot_next = out_slot_q;
+            out_first_next = out_first_q;
+        end else if (pop) begin
+            out_full_next = 1'b1;
+            out_slot_next = buffer_slot_q[head_q];
+            out_first_next = buffer_first_q[head_q];
+        end else if (out_free) begin
+            out_full_next = incoming;
+            out_slot_next = capture_slot_q;
+            out_first_next = capture_first_q;
+        end else begin
+            out_full_next = 1'b1;
+            out_slot_next = out_slot_q;
+            out_first_next = out_first_q;
+        end
+    end
+
+    // Offer a beat only from a verified slot, and hold it until taken
+    assign fw_valid_next = held | (out_full_next & slot_released[out_slot_next] & ~test_mode & ~scan_lock);
+    assign offer_new = fw_valid_next & ~held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_full_q <= 1'b0;
+            fw_valid_q <= 1'b0;
+        end else begin
+            out_full_q <= out_full_next;
+            fw_valid_q <= fw_valid_next;
+        end
+    end
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data_q <= '0;
+            out_address_q <= '0;
+            out_slot_q <= '0;
+            out_first_q <= 1'b0;
+            out_final_q <= 1'b0;
+            out_last_q <= 1'b0;
+        end else if (secret_clear) begin
+            out_data_q <= '0;
+        end else if (~discard & pop) begin
+            out_data_q <= buffer_data_q[head_q];
+            out_address_q <= buffer_address_q[head_q];
+            out_slot_q <= buffer_slot_q[head_q];
+            out_first_q <= buffer_first_q[head_q];
+            out_final_q <= buffer_final_q[head_q];
+            out_last_q <= buffer_last_q[head_q];
+        end else if (~discard & out_free & incoming) begin
+            out_data_q <= read_data;
+            out_address_q <= incoming_address;
+            out_slot_q <= capture_slot_q;
+            out_first_q <= capture_first_q;
+            out_final_q <= capture_final_q;
+            out_last_q <= capture_last_q;
+        end
+    end
+
+    // Report offered, taken and finished beats
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_start_q <= 1'b0;
+            send_start_slot_q <= '0;
+            send_done_q <= 1'b0;
+            send_done_slot_q <= '0;
+            frame_taken_q <= 1'b0;
+        end else begin
+            send_start_q <= offer_new & out_first_next;
+            send_start_slot_q <= out_slot_next;
+            send_done_q <= take & out_final_q;
+            send_done_slot_q <= out_slot_q;
+            frame_taken_q <= take & out_last_q;
+        end
+    end
+
+    assign send_start = send_start_q;
+    assign send_start_slot = send_start_slot_q;
+    assign send_done = send_done_q;
+    assign send_done_slot = send_done_slot_q;
+    assign frame_taken = frame_taken_q;
+
+    // Hold fw_valid inactive in test and under the scan lock
+    // The gate follows the flop because scan shifting can load it with any value.
+    assign fw_valid = fw_valid_q & ~test_mode & ~scan_lock;
+    assign fw_addr = out_address_q;
+    assign fw_data = out_data_q;
+    assign fw_last = out_last_q;
+
+endmodule
