@@ -88,6 +88,11 @@ module brume_frame_writer (
     logic         out_last_q;
 
     logic         take;
+    logic         out_from_buffer;
+    logic         out_source;
+    logic         out_load_idle;
+    logic         out_load_taken;
+    logic         out_load;
     logic         out_free;
     logic         pop;
     logic         bypass;
@@ -212,6 +217,15 @@ module brume_frame_writer (
     // fw_ready reaches only the output register load and the buffer pointers.
     // Every read is covered by a credit, so a beat never arrives at a full buffer.
     assign take = fw_valid_q & fw_ready;
+
+    // Split the output load around fw_ready
+    // The source and both load terms come from registers, so the late
+    // fw_ready input passes a single gate before the load enables.
+    assign out_from_buffer = count_q != 2'd0;
+    assign out_source = ~discard & (out_from_buffer | incoming);
+    assign out_load_idle = out_source & ~out_full_q;
+    assign out_load_taken = out_source & fw_valid_q;
+    assign out_load = out_load_idle | (out_load_taken & fw_ready);
     assign out_free = ~out_full_q | take;
     assign pop = out_free & (count_q != 2'd0);
     assign bypass = out_free & (count_q == 2'd0) & incoming;
@@ -304,20 +318,13 @@ module brume_frame_writer (
             out_last_q <= 1'b0;
         end else if (secret_clear) begin
             out_data_q <= '0;
-        end else if (~discard & pop) begin
-            out_data_q <= buffer_data_q[head_q];
-            out_address_q <= buffer_address_q[head_q];
-            out_slot_q <= buffer_slot_q[head_q];
-            out_first_q <= buffer_first_q[head_q];
-            out_final_q <= buffer_final_q[head_q];
-            out_last_q <= buffer_last_q[head_q];
-        end else if (~discard & out_free & incoming) begin
-            out_data_q <= read_data;
-            out_address_q <= incoming_address;
-            out_slot_q <= capture_slot_q;
-            out_first_q <= capture_first_q;
-            out_final_q <= capture_final_q;
-            out_last_q <= capture_last_q;
+        end else if (out_load) begin
+            out_data_q <= out_from_buffer ? buffer_data_q[head_q] : read_data;
+            out_address_q <= out_from_buffer ? buffer_address_q[head_q] : incoming_address;
+            out_slot_q <= out_from_buffer ? buffer_slot_q[head_q] : capture_slot_q;
+            out_first_q <= out_from_buffer ? buffer_first_q[head_q] : capture_first_q;
+            out_final_q <= out_from_buffer ? buffer_final_q[head_q] : capture_final_q;
+            out_last_q <= out_from_buffer ? buffer_last_q[head_q] : capture_last_q;
         end
     end
 

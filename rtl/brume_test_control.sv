@@ -20,8 +20,8 @@ module brume_test_control (
   localparam int CFG_CHAINS = 2;
   localparam int CHAINS = 16;
 
-  logic clear_done_noscan;
-  logic scan_lock_noscan;
+  (* keep *) logic clear_done_noscan;
+  (* keep *) logic scan_lock_noscan;
 
   // Mark first edge in test mode
   // The flag is held clear by test_mode itself, so the secret clear is

@@ -1,0 +1,110 @@
+# Brume-CFG physical flow
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+NUM_ENGINES ?= 2
+
+FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
+FLOW_RTL = $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON = flow/setup.tcl flow/config.tcl
+FLOW_SDC = constraints/brume_func.sdc constraints/brume_shift.sdc
+FLOW_SYNTH_NETLIST = $(FLOW_BUILD)/synth/brume.v
+FLOW_FLOORPLAN_ODB = $(FLOW_BUILD)/floorplan.odb
+FLOW_SCAN_ODB = $(FLOW_BUILD)/scan.odb
+FLOW_PDN_ODB = $(FLOW_BUILD)/pdn.odb
+FLOW_PLACED_ODB = $(FLOW_BUILD)/place.odb
+FLOW_PLACE_REPORT = $(FLOW_BUILD)/reports/place.txt
+FLOW_PLACE_PICTURE = $(FLOW_BUILD)/reports/place.png
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST)
+
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-report check-floorplan \
+	flow-cell-count flow-clean flow-always
+
+# Record the content of a stage's inputs; the record changes, and the stage reruns, only when a hash does
+define flow_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run a stage with its log and time, and leave no output of a failed run
+define flow_run
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -f $@
+	@echo "flow: $(1) started"
+	@set -o pipefail; start=$$(date +%s); \
+	$(FLOW_ENV) $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log; status=$$?; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit status $$status" | tee -a $(FLOW_BUILD)/logs/$(1).log; \
+	exit $$status
+endef
+
+flow-synth: $(FLOW_SYNTH_NETLIST)
+flow-floorplan: $(FLOW_FLOORPLAN_ODB)
+flow-scan: $(FLOW_SCAN_ODB)
+flow-pdn: $(FLOW_PDN_ODB)
+flow-place: $(FLOW_PLACED_ODB) $(FLOW_PLACE_REPORT) $(FLOW_PLACE_PICTURE)
+flow-report: $(FLOW_PLACE_REPORT) $(FLOW_PLACE_PICTURE)
+
+# Synthesis
+$(FLOW_BUILD)/synth.inputs: flow-always
+	$(call flow_inputs,$(FLOW_RTL) flow/synth.tcl flow/abc_area.script flow/config.tcl,NUM_ENGINES=$(NUM_ENGINES))
+
+$(FLOW_SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
+	$(call flow_run,synth,yosys -q -l $(FLOW_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
+
+# Floorplan, macros and pins
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_SYNTH_NETLIST) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.inputs
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+
+# Scan flops
+$(FLOW_BUILD)/scan.inputs: $(FLOW_FLOORPLAN_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_SCAN_ODB): $(FLOW_BUILD)/scan.inputs
+	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)
+
+# Power grid
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_SCAN_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_PDN_ODB): $(FLOW_BUILD)/pdn.inputs
+	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+
+# Placement and scan chains
+$(FLOW_BUILD)/place.inputs: $(FLOW_PDN_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.inputs
+	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
+
+# Placement reports and picture
+$(FLOW_BUILD)/report.inputs: $(FLOW_PLACED_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_PLACE_REPORT): $(FLOW_BUILD)/report.inputs
+	$(call flow_run,report,$(FLOW_OPENROAD) flow/report_place.tcl)
+
+$(FLOW_BUILD)/picture.inputs: $(FLOW_PLACE_REPORT) flow-always
+	$(call flow_inputs,$(FLOW_BUILD)/reports/place.def flow/picture.py)
+
+$(FLOW_PLACE_PICTURE): $(FLOW_BUILD)/picture.inputs
+	$(call flow_run,picture,klayout -zz -r flow/picture.py -rd build=$(FLOW_BUILD))
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW_PLACED_ODB)
+	$(call flow_run,check_floorplan,$(FLOW_OPENROAD) scripts/check_floorplan.tcl)
+
+# Cell counts for one and two engines
+flow-cell-count:
+	@for engines in 1 2; do \
+	  $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD)/count_$$engines NUM_ENGINES=$$engines flow-synth || exit 1; \
+	done
+	@grep -H -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(FLOW_BUILD)/count_*/synth/stat_*.txt
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+flow-always:

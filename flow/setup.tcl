@@ -1,0 +1,291 @@
+# Flow setup
+
+source flow/config.tcl
+
+set build $::env(FLOW_BUILD)
+
+# Read technology and cells
+proc read_physical {} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Read timing views of one corner or several
+proc read_timing {corners} {
+  global kit_ref design_macros corner_cells corner_macros
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [list $kit_ref/sg13g2_stdcell/lib/[dict get $corner_cells $corner].lib]
+    foreach macro $design_macros {
+      lappend files $kit_ref/sg13g2_sram/lib/${macro}_[dict get $corner_macros $corner].lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+# Read the SDC and stop on any object that it names and the design lacks
+proc read_constraints {mode} {
+  set sdc_file constraints/brume_$mode.sdc
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    utl::error FLW 1 "$sdc_file in mode $mode: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+  puts "flow: read $sdc_file in mode $mode"
+}
+
+# Stop on unconstrained endpoints, unclocked registers and the rest of check_setup
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set report [string trim [utl::teeStringEnd]]
+  if {$report ne ""} {
+    utl::error FLW 2 "check_setup is not clean"
+  }
+  puts "flow: check_setup is clean"
+}
+
+# Set wire parasitics and signal layers
+proc set_parasitics_and_layers {} {
+  global signal_layer_min signal_layer_max
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max
+}
+
+# Load a stage's database with its timing
+proc load_stage {stage {corners slow} {mode func}} {
+  global build
+  read_db $build/$stage.odb
+  read_timing $corners
+  read_constraints $mode
+  set_parasitics_and_layers
+}
+
+# Write a stage's database
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  puts "flow: wrote $build/$stage.odb"
+}
+
+# Stop on a supply pin that is on no supply net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 3 "$open supply pins are on no net"
+  }
+  puts "flow: every supply pin is connected"
+}
+
+# Stop on an illegal placement or a macro that overlaps another
+proc check_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach value [list [$box xMin] [$box yMin]] {
+      if {$value % $grid} {
+        utl::error FLW 4 "[$macro getName] is off the manufacturing grid"
+      }
+    }
+    if {[$macro getPlacementStatus] ne "FIRM"} {
+      utl::error FLW 5 "[$macro getName] is not fixed"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set box [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set other [[lindex $macros $j] getBBox]
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        utl::error FLW 6 "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  puts "flow: [llength $macros] macros are on the grid, fixed and apart"
+}
+
+# Find the net of a kept scan enable gate
+proc enable_net {driver_suffix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "*$driver_suffix" [$inst getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  utl::error FLW 7 "no scan enable driver *$driver_suffix"
+}
+
+# List scan enables by domain
+proc scan_enables {} {
+  return [dict create \
+    core_clk [enable_net scan_enable_core_and] \
+    cfg_clk [enable_net scan_enable_cfg_and] \
+    hclk [enable_net scan_enable_hclk_and]]
+}
+
+# Find the net that drives a net through buffers
+proc unbuffered_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Find the port that clocks a net, through buffers, inverters and clock gates
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Find the bounding box of the macros whose names match
+proc macro_box {pattern} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 8 "no macro matches $pattern"
+  }
+  return [list \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
+# Measure the overlap of two boxes
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+# Measure region densities
+# Each region holds the cells whose centres fall in it, over its row area.
+proc region_densities {} {
+  global keepout_width keepout_height
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  lassign [macro_box {slot\\?\[0\\?\]\.low\.}] row1_x0 row1_y0 row1_x1 row1_y1
+  lassign [macro_box {slot\\?\[1\\?\]\.low\.}] row2_x0 row2_y0 row2_x1 row2_y1
+  lassign [macro_box {slot\\?\[2\\?\]\.low\.}] row3_x0 row3_y0 row3_x1 row3_y1
+  lassign [macro_box {slot\\?\[3\\?\]\.low\.}] row4_x0 row4_y0 row4_x1 row4_y1
+  lassign [macro_box {slot\\?\[3\\?\]\.high\.}] east_x0 east_y0 east_x1 east_y1
+  lassign [macro_box {\.frame_address\.}] address_x0 address_y0 address_x1 address_y1
+  set address_middle [expr {($address_y0 + $address_y1) / 2}]
+  set regions [list \
+    "west column" [list [$core xMin] [$core yMin] $row1_x0 $row4_y1] \
+    "channel A" [list $row1_x0 $row1_y1 $east_x1 $row2_y0] \
+    "channel B" [list $row3_x0 $row3_y1 $east_x1 $row4_y0] \
+    "east column" [list $east_x1 [$core yMin] [$core xMax] $row4_y1] \
+    "north band" [list [$core xMin] $row4_y1 $address_x0 [$core yMax]] \
+    "band under the address block" [list $address_x0 $row4_y1 [$core xMax] $address_y0] \
+    "address channel" [list $address_x0 [expr {$address_middle - 25 * $dbu}] [$core xMax] [expr {$address_middle + 25 * $dbu}]]]
+
+  # Sum row area in each region, leaving out the rows under the keep-out
+  set keepout [list 0 0 [expr {round($keepout_width * $dbu)}] [expr {round($keepout_height * $dbu)}]]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set row_area {}
+  set used_area {}
+  foreach {name box} $regions {
+    set total 0.0
+    foreach row $rows {
+      set total [expr {$total + [overlap $row $box]}]
+      lassign $row x0 y0 x1 y1
+      lassign $box bx0 by0 bx1 by1
+      set clipped [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+      set total [expr {$total - [overlap $clipped $keepout]}]
+    }
+    dict set row_area $name $total
+    dict set used_area $name 0.0
+  }
+
+  # Sum cell area by centre
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name region} $regions {
+      lassign $region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dict set used_area $name [expr {[dict get $used_area $name] + double([$master getWidth]) * [$master getHeight]}]
+        break
+      }
+    }
+  }
+
+  set densities {}
+  foreach {name region} $regions {
+    set area [dict get $row_area $name]
+    lappend densities $name [expr {$area > 0 ? [dict get $used_area $name] / $area : 0.0}]
+  }
+  return $densities
+}
