@@ -38,16 +38,18 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
 # Outline
-# Die 3:2, core inset on whole sites and rows and wide enough for the kit flow's 16.5 um ring.
-set die_width 2070.0
-set die_height 1380.0
+# Die 3:2, core inset on whole sites and rows and wide enough for the kit flow's 16.5 um ring. The die height is a
+# whole number of 60.48 um, the least step at which both insets stay the same on every side.
+set die_width 2177.28
+set die_height 1451.52
 set core_inset_x 17.28
 set core_inset_y 18.9
 set site_name CoreSite
 
 # Keep-out
-set keepout_width 340.0
-set keepout_height 420.0
+# 5.0% of the die. Its top stands 1.9 um below a row edge, so that the rail there stays clear of the obstructions.
+set keepout_width 359.04
+set keepout_height 440.16
 
 # Staging bank
 set bank_east_column 60.0
@@ -59,8 +61,8 @@ set bank_back_gap 2.52
 set address_column_gap 40.0
 set address_channel 40.0
 
-# Rows are cut this far around each macro, which closes the gaps between columns to cells
-set macro_halo_x 20.0
+# Rows are cut this far around each macro
+set macro_halo_x 4.8
 set macro_halo_y 4.2
 
 # Pins

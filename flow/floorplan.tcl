@@ -124,6 +124,20 @@ if {$staging_placed != 8 || $address_placed != 4} {
 # Cut rows around macros
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# Remove rows that cannot reach a strap of each net
+# The TopMetal1 straps alternate between VDD and VSS every half pitch, so only a row at least that long plus one
+# strap width is sure to cross one of each. pdngen stops on a shorter row (PDN-0179), which closes both column
+# gaps to cells.
+set row_length_min [expr {$strap_tm1_pitch / 2 + $strap_tm1_width}]
+set short_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $row_length_min * $dbu} {
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+puts "flow: removed $short_rows rows shorter than $row_length_min um"
+
 # Close keep-out
 # The top level places the fuse bank here, so it is closed to cells, to every routing layer and to straps.
 set keepout [list 0 0 $keepout_width $keepout_height]
@@ -171,9 +185,16 @@ place_edge_pins west $fuse_y [expr {$fuse_y + 20}] {fuse_sense fuse_shift fuse_d
 # Place configuration port
 place_edge_pins west 560 1000 [concat [bus cfg_data 32] cfg_valid cfg_ready cfg_clk cfg_rst_n]
 
-# Place frame write and zeroize beside the east column
-place_edge_pins east [expr {$core_y0 + 20}] [expr {$bank_top - 20}] \
-  [concat [bus fw_data 128] [bus fw_addr 32] fw_valid fw_ready fw_last zeroize_req]
+# Place frame write between the middles of the read channels
+# fw_ready loads every output register of the frame writer, so the bus is kept short with fw_ready in its middle.
+set channel_a_middle [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
+set channel_b_middle [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
+set frame_pins [concat [lrange [bus fw_data 128] 0 63] [lrange [bus fw_addr 32] 0 15] fw_valid fw_ready fw_last \
+  [lrange [bus fw_addr 32] 16 31] [lrange [bus fw_data 128] 64 127]]
+place_edge_pins east $channel_a_middle $channel_b_middle $frame_pins
+
+# Place zeroize above the frame-write bus
+place_edge_pins east [expr {$channel_b_middle + 20}] [expr {$channel_b_middle + 20}] zeroize_req
 
 # Place test pins west of AHB
 place_edge_pins north 40 320 [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]

@@ -45,6 +45,38 @@ foreach clock {core_clk cfg_clk hclk} {
 }
 note $summary [format "setup tns: %.3f ns" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 note $summary [format "hold slack with ideal clocks: %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# Split SRAM paths from the rest
+# The SRAM clock pins are to be taken about 0.8 ns early by the clock tree, so with ideal clocks the SRAM reads
+# and the SRAM input hold read that much short and are reported apart. Each search frees the paths of the one
+# before, so every slack is read at once.
+proc worst_slack {paths} {
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.3f [expr {[tcl::mathfunc::min {*}[lmap path $paths {$path slack}]] * 1e9}]]
+}
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set flops {}
+foreach cell [all_registers -cells] {
+  if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    lappend flops $cell
+  }
+}
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set other_ends [concat [all_outputs] [get_pins -of_objects $flops -filter "direction == input"]]
+note $summary "setup slack core_clk, SRAM reads: [worst_slack [find_timing_paths -path_group core_clk \
+  -path_delay max -from $sram_outputs]] ns"
+set other_setup [find_timing_paths -path_group core_clk -path_delay max -from [concat [all_inputs] $flops] \
+  -group_path_count 5]
+note $summary "setup slack core_clk, other paths: [worst_slack $other_setup] ns"
+foreach path $other_setup {
+  puts $summary [format "path core_clk, not SRAM: %.3f ns from %s to %s" [expr {[$path slack] * 1e9}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+note $summary "hold slack at SRAM inputs: [worst_slack [find_timing_paths -path_delay min -to $sram_inputs]] ns"
+note $summary "hold slack elsewhere: [worst_slack [find_timing_paths -path_delay min -to $other_ends]] ns"
 foreach clock {core_clk cfg_clk hclk} {
   foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 5] {
     puts $summary [format "path %s: %.3f ns from %s to %s" $clock [expr {[$path slack] * 1e9}] \

@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Timing is setup at the slow
 corner with placement parasitics and ideal clocks, hold likewise, and
 overflow is global routing after five rip-up rounds. No run has reached
-detailed routing, so no DRC count exists yet.
+detailed routing, so no DRC count exists yet. The first two placements ran
+in the estimate's outline of 2,070 by 1,380 um, and place_grown_outline in
+the outline of 2,177.28 by 1,451.52 um.
 
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 Run                         Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)
@@ -14,6 +16,7 @@ first_synthesis, 1 engine   synthesis   -         -         -          -        
 pdn_channels                power grid  -         -         -          -         -    -
 place_two_engines           placement   -0.379    -3.442    -0.503     21,269    -    910,081
 place_one_engine            placement   -0.089    -0.330    -0.488     8,748     -    681,472
+place_grown_outline         placement   -0.048    -0.086    -0.473     11,540    n/a  907,637
 check_floorplan_bad_input   check       -         -         -          -         -    -
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
@@ -21,6 +24,7 @@ Synthesis areas leave out the synthesis buffers, which the floorplan
 removes. Placement areas hold every cell after placement: scan flops, tie
 cells and repair buffers.
 
-The pictures place_two_engines.png and place_one_engine.png are written by
-flow/picture.py from each run's DEF. They show the cell outlines, the SRAMs
-and the pins, and the hatched keep-out in the south-west corner.
+The pictures place_two_engines.png, place_one_engine.png and
+place_grown_outline.png are written by flow/picture.py from each run's DEF.
+They show the cell outlines, the SRAMs and the pins, and the hatched
+keep-out in the south-west corner.

@@ -24,6 +24,17 @@ core less the SRAMs and the keep-out) of the 2,070 by 1,380 um estimate,
 against the planned 50%. With one engine it is about 44%. The outline must
 therefore grow, or the engine count drop, before the outline is frozen.
 
+Engine count
+------------
+
+``NUM_ENGINES`` stays 2. One engine is nearer the planned size, but it cannot
+carry the specification's throughput limit of 15.84 bits a core cycle, and
+the input unit would also have to hold back the backlog ahead of the
+keystream to keep the tag verdict within 22 cycles. The planned size of the
+base revision is therefore corrected to about 54,800 synthesized cells
+(740,400 um2 less buffers), and the outline is sized for it in
+place_grown_outline.rst.
+
 The flops keep their register names (``rename -wire`` after ``splitnets``),
 with one exception: the scan lock register ``scan_lock_noscan`` comes out as
 ``frame_writer.scan_lock$_DFFE_PN0P_``, the name of a port wire that it

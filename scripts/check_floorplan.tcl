@@ -10,13 +10,46 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set failures 0
 
-proc fail {text} {
-  global failures
-  incr failures
-  puts "check: FAIL $text"
+# Read open items
+# A failing item whose key has a row in signoff/pending is printed and counted as pending, not as a failure. Keys
+# with a colon are the sign-off command's and are left to it.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+      incr failures
+      puts "check: FAIL $pending_file has a row without a reason: $line"
+      continue
+    }
+    if {[string first : $key] < 0} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+puts "check: [dict size $pending] rows of $pending_file are the project's own"
+set passed_keys {}
+set failed_keys {}
+
+# Report an item
+# An empty key marks a failure that no row can hold open, such as a missing input.
+proc fail {key text} {
+  global failures pending failed_keys
+  dict set failed_keys $key 1
+  if {$key ne "" && [dict exists $pending $key]} {
+    puts "check: PEND $text ($key is pending: [dict get $pending $key])"
+  } else {
+    incr failures
+    puts "check: FAIL $text"
+  }
 }
 
-proc pass {text} {
+proc pass {key text} {
+  global passed_keys
+  dict set passed_keys $key 1
   puts "check: ok   $text"
 }
 
@@ -34,17 +67,17 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs([um [$die dx]] - $die_width) > 0.01 || abs([um [$die dy]] - $die_height) > 0.01} {
-  fail "die is [um [$die dx]] x [um [$die dy]] um, the settings give $die_width x $die_height"
+  fail brume_die "die is [um [$die dx]] x [um [$die dy]] um, the settings give $die_width x $die_height"
 } elseif {abs($ratio - 1.5) > 0.005} {
-  fail "die ratio is [format %.4f $ratio], not 3:2"
+  fail brume_die "die ratio is [format %.4f $ratio], not 3:2"
 } else {
-  pass "die [um [$die dx]] x [um [$die dy]] um, ratio [format %.4f $ratio]"
+  pass brume_die "die [um [$die dx]] x [um [$die dy]] um, ratio [format %.4f $ratio]"
 }
 set insets [list [um [$core xMin]] [um [$core yMin]] [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 if {[tcl::mathfunc::min {*}$insets] < 17.0} {
-  fail "core inset [join $insets {, }] um is under 17 um on some side"
+  fail brume_core_inset "core inset [join $insets {, }] um is under 17 um on some side"
 } else {
-  pass "core inset [join $insets {, }] um"
+  pass brume_core_inset "core inset [join $insets {, }] um"
 }
 
 # Utilization of the synthesized netlist
@@ -59,7 +92,7 @@ foreach inst [$block getInsts] {
 set keepout_area [expr {($keepout_width - [um [$core xMin]]) * ($keepout_height - [um [$core yMin]])}]
 set free_area [expr {$core_area - $macro_area - $keepout_area}]
 if {![file exists $stat_file]} {
-  fail "synthesis statistics $stat_file are missing"
+  fail {} "synthesis statistics $stat_file are missing"
 } else {
   set synth_area 0.0
   set stat [open $stat_file]
@@ -68,7 +101,7 @@ if {![file exists $stat_file]} {
     if {[string match sg13g2_buf_* $cell]} continue
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
-      fail "synthesized cell $cell is not in the LEF"
+      fail {} "synthesized cell $cell is not in the LEF"
       continue
     }
     set synth_area [expr {$synth_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -77,9 +110,9 @@ if {![file exists $stat_file]} {
   set utilization [expr {$synth_area / $free_area}]
   set text [format "synthesized cell area %.0f um2 over %.0f um2 free, utilization %.1f%%" $synth_area $free_area [expr {100 * $utilization}]]
   if {$utilization < $utilization_min || $utilization > $utilization_max} {
-    fail "$text, outside [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%"
+    fail brume_utilization "$text, outside [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%"
   } else {
-    pass $text
+    pass brume_utilization $text
   }
 }
 
@@ -92,9 +125,9 @@ foreach {name density} [region_densities] {
   }
 }
 if {[llength $dense]} {
-  fail "regions over [expr {100 * $region_density_limit}]% with the final revision's area: [join $dense {, }]"
+  fail brume_region_density "regions over [expr {100 * $region_density_limit}]% with the final revision's area: [join $dense {, }]"
 } else {
-  pass "every region under [expr {100 * $region_density_limit}]% with the final revision's area"
+  pass brume_region_density "every region under [expr {100 * $region_density_limit}]% with the final revision's area"
 }
 
 # Keep-out
@@ -106,9 +139,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $inside]} {
-  fail "[llength $inside] instances lie in the keep-out, first [lindex $inside 0]"
+  fail brume_keepout_cells "[llength $inside] instances lie in the keep-out, first [lindex $inside 0]"
 } else {
-  pass "no instance in the keep-out"
+  pass brume_keepout_cells "no instance in the keep-out"
 }
 set covered 0
 foreach blockage [$block getBlockages] {
@@ -118,9 +151,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 if {$covered} {
-  pass "placement blockage covers the keep-out"
+  pass brume_keepout_cells "placement blockage covers the keep-out"
 } else {
-  fail "no placement blockage covers the keep-out"
+  fail brume_keepout_cells "no placement blockage covers the keep-out"
 }
 set open_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -137,9 +170,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 if {[llength $open_layers]} {
-  fail "keep-out is open on [join $open_layers {, }]"
+  fail brume_keepout_routing "keep-out is open on [join $open_layers {, }]"
 } else {
-  pass "keep-out is obstructed on every routing layer"
+  pass brume_keepout_routing "keep-out is obstructed on every routing layer"
 }
 set shapes 0
 foreach net [$block getNets] {
@@ -152,9 +185,9 @@ foreach net [$block getNets] {
   }
 }
 if {$shapes} {
-  fail "$shapes straps reach into the keep-out"
+  fail brume_keepout_straps "$shapes straps reach into the keep-out"
 } else {
-  pass "no strap in the keep-out"
+  pass brume_keepout_straps "no strap in the keep-out"
 }
 
 # Pin sides
@@ -231,27 +264,27 @@ if {[llength $test_x] && [llength $ahb_x] && [tcl::mathfunc::max {*}$test_x] >= 
   lappend wrong "test pins are not all west of the AHB pins"
 }
 if {[llength $wrong]} {
-  fail "[llength $wrong] pins are misplaced: [join [lrange $wrong 0 4] {; }]"
+  fail brume_pin_sides "[llength $wrong] pins are misplaced: [join [lrange $wrong 0 4] {; }]"
 } else {
-  pass "[llength [$block getBTerms]] ports on their planned sides"
+  pass brume_pin_sides "[llength [$block getBTerms]] ports on their planned sides"
 }
 
 # Routing layers
 set allowed [lrange {Metal1 Metal2 Metal3 Metal4 Metal5} \
   [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $signal_layer_min] [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $signal_layer_max]]
 if {$signal_layer_max ne "Metal5" || ![llength $allowed]} {
-  fail "signal layers are set to $signal_layer_min to $signal_layer_max, not within Metal1 to Metal5"
+  fail brume_signal_layers "signal layers are set to $signal_layer_min to $signal_layer_max, not within Metal1 to Metal5"
 } else {
-  pass "signal layers $signal_layer_min to $signal_layer_max"
+  pass brume_signal_layers "signal layers $signal_layer_min to $signal_layer_max"
 }
 foreach {layer adjustment} $route_adjustments {
   if {$layer ni $allowed} {
-    fail "route adjustment on $layer, outside the signal layers"
+    fail brume_signal_layers "route adjustment on $layer, outside the signal layers"
   }
 }
 foreach layer [dict keys $pin_layers] {
   if {$layer ni $allowed} {
-    fail "signal pins on $layer"
+    fail brume_signal_layers "signal pins on $layer"
   }
 }
 set top_metal2 0
@@ -274,14 +307,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$top_metal2} {
-  fail "$top_metal2 supply shapes on TopMetal2"
+  fail brume_supply_layers "$top_metal2 supply shapes on TopMetal2"
 } else {
-  pass "nothing on TopMetal2"
+  pass brume_supply_layers "nothing on TopMetal2"
 }
 if {[dict keys $supply_pin_layers] ne "TopMetal1"} {
-  fail "supply pins on [join [dict keys $supply_pin_layers] {, }], planned TopMetal1 alone"
+  fail brume_supply_layers "supply pins on [join [dict keys $supply_pin_layers] {, }], planned TopMetal1 alone"
 } else {
-  pass "supply pins on TopMetal1"
+  pass brume_supply_layers "supply pins on TopMetal1"
 }
 
 # Staging bank
@@ -299,12 +332,12 @@ proc boxes_of {master} {
 set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / $dbu}]
 set bank [lsort -real -index 3 [lsort -real -index 2 [boxes_of $staging_macro]]]
 if {[llength $bank] != 8} {
-  fail "[llength $bank] staging SRAMs, planned 8"
+  fail brume_staging_bank "[llength $bank] staging SRAMs, planned 8"
 } else {
   set columns [lsort -real -unique [lmap entry $bank {lindex $entry 2}]]
   set rows [lsort -real -unique [lmap entry $bank {lindex $entry 3}]]
   if {[llength $columns] != 2 || [llength $rows] != 4} {
-    fail "staging SRAMs form [llength $columns] columns and [llength $rows] rows, planned 2 and 4"
+    fail brume_staging_bank "staging SRAMs form [llength $columns] columns and [llength $rows] rows, planned 2 and 4"
   } else {
     set problems {}
     foreach entry $bank {
@@ -339,9 +372,9 @@ if {[llength $bank] != 8} {
       lappend problems "bank is not in the south-east"
     }
     if {[llength $problems]} {
-      fail "staging bank: [join [lrange $problems 0 4] {; }]"
+      fail brume_staging_bank "staging bank: [join [lrange $problems 0 4] {; }]"
     } else {
-      pass [format "staging bank of 2 x 4, gap %.2f, east column %.2f, channels %.2f and %.2f, back gap %.2f um" \
+      pass brume_staging_bank [format "staging bank of 2 x 4, gap %.2f, east column %.2f, channels %.2f and %.2f, back gap %.2f um" \
         $gap $east $channel_a $channel_b $back]
     }
   }
@@ -350,7 +383,7 @@ if {[llength $bank] != 8} {
 # Frame-address block
 set block_entries [lsort -real -index 3 [lsort -real -index 2 [boxes_of $address_macro]]]
 if {[llength $block_entries] != 4} {
-  fail "[llength $block_entries] frame-address SRAMs, planned 4"
+  fail brume_address_block "[llength $block_entries] frame-address SRAMs, planned 4"
 } else {
   set rows [lsort -real -unique [lmap entry $block_entries {lindex $entry 3}]]
   set problems {}
@@ -372,9 +405,9 @@ if {[llength $block_entries] != 4} {
     }
   }
   if {[llength $problems]} {
-    fail "frame-address block: [join [lrange $problems 0 4] {; }]"
+    fail brume_address_block "frame-address block: [join [lrange $problems 0 4] {; }]"
   } else {
-    pass "frame-address block of 2 x 2 in the north-east, pins facing its channel"
+    pass brume_address_block "frame-address block of 2 x 2 in the north-east, pins facing its channel"
   }
 }
 
@@ -462,9 +495,9 @@ for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
     set problem "is empty"
   }
   if {$problem ne ""} {
-    fail "chain $chain on $domain $problem"
+    fail brume_scan_chains "chain $chain on $domain $problem"
   } else {
-    pass "chain $chain on $domain: $length flops"
+    pass brume_scan_chains "chain $chain on $domain: $length flops"
   }
 }
 set plain {}
@@ -479,14 +512,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $missed]} {
-  fail "[llength $missed] scan flops are on no chain, first [lindex $missed 0]"
+  fail brume_scan_chains "[llength $missed] scan flops are on no chain, first [lindex $missed 0]"
 } else {
-  pass "every scan flop is on a chain"
+  pass brume_scan_chains "every scan flop is on a chain"
 }
 if {[llength $plain]} {
-  fail "[llength $plain] flops without noscan in their names have no scan, first [lindex $plain 0]"
+  fail brume_scan_flops "[llength $plain] flops without noscan in their names have no scan, first [lindex $plain 0]"
 } else {
-  pass "every flop without noscan in its name is a scan flop"
+  pass brume_scan_flops "every flop without noscan in its name is a scan flop"
 }
 
 # Registers that the RTL keeps off the chains
@@ -506,15 +539,32 @@ foreach name [dict keys $expected] {
     }
   }
   if {$found} {
-    pass "$name is kept off the chains"
+    pass brume_noscan "$name is kept off the chains"
   } else {
-    fail "$name has no plain flop of that name, so synthesis renamed it or scan took it"
+    fail brume_noscan "$name has no plain flop of that name, so synthesis renamed it or scan took it"
+  }
+}
+
+# Pending rows of items that pass
+dict for {key reason} $pending {
+  if {[dict exists $passed_keys $key] && ![dict exists $failed_keys $key]} {
+    fail {} "$key stands in $pending_file, but every item under it passes, so the row must go"
   }
 }
 
 # Verdict
+set held 0
+foreach key [dict keys $failed_keys] {
+  if {[dict exists $pending $key]} {
+    incr held
+  }
+}
 if {$failures} {
-  puts "check: $failures checks failed"
+  puts "check: $failures checks failed, $held items pending"
   exit 1
 }
-puts "check: every floorplan and scan check passed"
+if {$held} {
+  puts "check: every floorplan and scan check passed but $held pending items"
+} else {
+  puts "check: every floorplan and scan check passed"
+}
