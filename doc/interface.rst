@@ -9,18 +9,18 @@ ports and registers. You can verify the block from it alone.
 Clocks and resets
 -----------------
 
-=============  =========  ========================================================
-Port           Direction  Description
-=============  =========  ========================================================
-``core_clk``   in         Core clock, 120 MHz (8.333 ns)
-``core_rst_n`` in         Core reset, active low, asserted asynchronously
-``cfg_clk``    in         Configuration port clock, 60 MHz (16.666 ns)
-``cfg_rst_n``  in         Configuration port reset, active low, asserted
-                          asynchronously
-``hclk``       in         AHB clock, 100 MHz (10.0 ns)
-``hresetn``    in         AHB reset, active low, asserted and released
-                          synchronously to ``hclk`` by the AHB system
-=============  =========  ========================================================
+==============  =========  ========================================================
+Port            Direction  Description
+==============  =========  ========================================================
+``core_clk``    in         Core clock, 120 MHz (8.333 ns)
+``core_rst_n``  in         Core reset, active low, asserted asynchronously
+``cfg_clk``     in         Configuration port clock, 60 MHz (16.666 ns)
+``cfg_rst_n``   in         Configuration port reset, active low, asserted
+                           asynchronously
+``hclk``        in         AHB clock, 100 MHz (10.0 ns)
+``hresetn``     in         AHB reset, active low, asserted and released
+                           synchronously to ``hclk`` by the AHB system
+==============  =========  ========================================================
 
 The three clocks are mutually asynchronous. ``core_clk`` must be at least as
 fast as ``cfg_clk``. Nominal pacing is one port word every two ``core_clk``
@@ -28,15 +28,15 @@ cycles.
 
 Minimum reset lengths:
 
-============== ================================================================
-Reset          Minimum asserted length
-============== ================================================================
-``core_rst_n`` 8 periods of the slower of ``core_clk`` and ``cfg_clk``
-               (133 ns at the nominal clocks)
-``cfg_rst_n``  8 periods of the slower of ``core_clk`` and ``cfg_clk``
-               (133 ns at the nominal clocks)
-``hresetn``    4 ``hclk`` cycles (40 ns)
-============== ================================================================
+==============  ================================================================
+Reset           Minimum asserted length
+==============  ================================================================
+``core_rst_n``  8 periods of the slower of ``core_clk`` and ``cfg_clk``
+                (133 ns at the nominal clocks)
+``cfg_rst_n``   8 periods of the slower of ``core_clk`` and ``cfg_clk``
+                (133 ns at the nominal clocks)
+``hresetn``     4 ``hclk`` cycles (40 ns)
+==============  ================================================================
 
 All clocks run during reset. The resets can be asserted and released in any
 order and at any time, alone or together.
@@ -44,14 +44,14 @@ order and at any time, alone or together.
 Configuration port
 ------------------
 
-==================  =========  ====================================================
+==================  =========  =====================================================
 Port                Direction  Description
-==================  =========  ====================================================
+==================  =========  =====================================================
 ``cfg_valid``       in         A word is offered (``cfg_clk``)
 ``cfg_data[31:0]``  in         The word
 ``cfg_ready``       out        The block takes the word at a rising ``cfg_clk``
                                edge where ``cfg_valid`` and ``cfg_ready`` are both 1
-==================  =========  ====================================================
+==================  =========  =====================================================
 
 ``cfg_valid`` may be raised at any time and may fall without a transfer.
 ``cfg_ready`` does not depend combinationally on ``cfg_valid``.
@@ -76,18 +76,18 @@ A segment is a header, the ciphertext and a 128-bit tag, sent as 32-bit
 words. Four consecutive words form a 128-bit block, first word in bits
 127:96. Bytes are in GCM order: the first byte of a block is bits 127:120.
 
-=============================  ==============================================
-Block                          Contents
-=============================  ==============================================
-header block 0                 word 0 bits 15:0: frame count N, 1 to 128.
-                               Word 0 bits 31:16 and words 1 to 3 are 0.
-header block 1                 J0, the initial counter block (128 bits)
-header blocks 2 to 1+ceil(N/4) frame addresses: word k of block 2+j is the
-                               address of frame 4j+k. Entries past frame N-1
-                               are sent as 0 and are not checked.
-ciphertext blocks, 4N of them  block 4f+b is beat b of frame f
-tag block                      the 128-bit GCM tag
-=============================  ==============================================
+==============================  ==============================================
+Block                           Contents
+==============================  ==============================================
+header block 0                  word 0 bits 15:0: frame count N, 1 to 128.
+                                Word 0 bits 31:16 and words 1 to 3 are 0.
+header block 1                  J0, the initial counter block (128 bits)
+header blocks 2 to 1+ceil(N/4)  frame addresses: word k of block 2+j is the
+                                address of frame 4j+k. Entries past frame N-1
+                                are sent as 0 and are not checked.
+ciphertext blocks, 4N of them   block 4f+b is beat b of frame f
+tag block                       the 128-bit GCM tag
+==============================  ==============================================
 
 A frame is four blocks (64 bytes). A full segment (N = 128) is 34 header
 blocks (136 words), 512 ciphertext blocks (2,048 words) and the tag (4
@@ -110,16 +110,16 @@ next segment's header block 0.
 Frame-write bus
 ---------------
 
-=================  =========  ======================================================
-Port               Direction  Description
-=================  =========  ======================================================
-``fw_valid``       out        A beat is offered (``core_clk``)
-``fw_ready``       in         The beat is taken at a rising edge where
-                              ``fw_valid`` and ``fw_ready`` are both 1
-``fw_addr[31:0]``  out        The frame address, the same on all four beats
-``fw_data[127:0]`` out        One plaintext block
-``fw_last``        out        1 on the fourth beat of each frame
-=================  =========  ======================================================
+==================  =========  ======================================================
+Port                Direction  Description
+==================  =========  ======================================================
+``fw_valid``        out        A beat is offered (``core_clk``)
+``fw_ready``        in         The beat is taken at a rising edge where
+                               ``fw_valid`` and ``fw_ready`` are both 1
+``fw_addr[31:0]``   out        The frame address, the same on all four beats
+``fw_data[127:0]``  out        One plaintext block
+``fw_last``         out        1 on the fourth beat of each frame
+==================  =========  ======================================================
 
 Only the frames of verified segments are sent, whole segments at a time, in
 the order in which their headers arrived. A beat, once offered, holds its
@@ -253,6 +253,8 @@ Tag failure of segment n while n+1 fills      Rollback: n+1 is discarded and nev
                                               when ``core_rst_n`` is asserted. The key is
                                               read again. The host must resend every
                                               segment that was not wholly sent.
+A ``CONTROL`` write that reaches the core     The request is dropped. Write it again once
+while ``core_rst_n`` is asserted              ``STATUS.PORT_OPEN`` reads 1.
 ``hresetn`` alone                             The data path runs on. Pending ``CONTROL``
                                               requests are lost. The snapshot reads 0 until
                                               renewed.
@@ -280,15 +282,15 @@ words accepted, over the ``core_clk`` cycles from the first to the last).
 Test
 ----
 
-========================  =========  ========================================================
+========================  =========  ==========================================================
 Port                      Direction  Description
-========================  =========  ========================================================
+========================  =========  ==========================================================
 ``test_mode``             in         Test mode: every clock gate is enabled and the
                                      asynchronous resets come straight from their ports
 ``scan_en``               in         Scan shift enable, effective only while ``test_mode`` is 1
 ``scan_in[15:0]``         in         Chain inputs
 ``scan_out[15:0]``        out        Chain outputs, 0 unless shifting
-========================  =========  ========================================================
+========================  =========  ==========================================================
 
 There are sixteen chains: 0 to 12 on ``core_clk``, 13 and 14 on ``cfg_clk``,
 15 on ``hclk``. Each holds at most 500 flip-flops. Shift runs at 25 MHz on

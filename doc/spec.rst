@@ -7,7 +7,7 @@ encrypted bitstream from a 32-bit configuration port, decrypts them, checks
 their tags, and writes only authenticated frames to configuration memory. A
 failed tag discards everything that is not yet written and requests
 zeroization. The block is one flat level on IHP SG13G2, with a core clock of
-120 MHz, about 30,500 placed cells and twelve SRAMs in the base revision.
+120 MHz, about 55,000 synthesized cells and twelve SRAMs in the base revision.
 
 The ports, registers and the segment format are given in the interface
 description (doc/interface.rst). This page describes how the block is built
@@ -97,28 +97,35 @@ comparison.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle. Until the base RTL freeze its size is an estimate
-from the SRAMs and the planned cell area.
+The die is a 3:2 rectangle. Its size follows from the first synthesis of the
+whole RTL and from the final revision's starting utilization of 54%, with
+about 8% more logic than the base.
 
-========================  ===================  ===================================
-Item                      Size (um)            Derivation
-========================  ===================  ===================================
-512x64 SRAM               784.48 x 191.34      kit macro
-256x32 SRAM               416.64 x 118.78      kit macro
-Staging bank              1,599 x 885          two columns of 784.48 with a 30 um
-                                               gap; four rows of 191.34 and two
-                                               pin channels of 60
-Frame-address block       873 x 278            2 x 2 SRAMs around a 40 um channel
-Die                       2,070 x 1,380        bank, a 60 um east column, a 375 um
-                                               west column and a 460 um north band
-Core                      2,035 x 1,345        17.5 um inset for the power ring
-Keep-out                  340 x 420            5.0% of the die, south-west corner
-========================  ===================  ===================================
+========================  ======================  =================================
+Item                      Size                    Derivation
+========================  ======================  =================================
+Base synthesized area     740,400 um2             first synthesis, two engines,
+                                                  synthesis buffers left out
+Final estimate            799,600 um2             8% more than the base
+Free area needed          1.481 mm2               final estimate over 54%
+512x64 SRAM               784.48 x 191.34 um      kit macro, eight of them
+256x32 SRAM               416.64 x 118.78 um      kit macro, four of them
+Die                       2,177.28 x 1,451.52 um  smallest 3:2 die on whole rows
+                                                  and sites that gives the free
+                                                  area
+Core                      2,142.72 x 1,413.72 um  insets of 36 sites and 5 rows
+Keep-out                  359.04 x 440.16 um      5.0% of the die, south-west
+                                                  corner
+Free area                 1.486 mm2               core less 1.399 mm2 of SRAMs
+                                                  and 0.144 mm2 of keep-out
+========================  ======================  =================================
 
-The core is 2.737 mm2. The SRAMs take 1.399 mm2 and the keep-out 0.143 mm2,
-which leaves 1.195 mm2 for cells. Utilization is the synthesized standard-cell
-area over that free area. The final revision must start at 54% and carries
-about 8% more logic than the base, so the base starts near 50%.
+Utilization is the synthesized standard-cell area over the free area. The
+base starts at 49.8% and the final revision at about 53.8%. The first
+synthesis gave 54,788 cells less buffers and ties with two engines, against
+a planned 30,500, so the planned size was corrected to that figure and the
+outline was derived from it. One engine would give 38,729 cells, but it
+cannot carry the port's rate, so two engines are used.
 
 The staging bank fills the south-east. Rows 1 and 2 face each other across
 pin channel A, rows 3 and 4 across pin channel B, and rows 2 and 3 stand back

@@ -104,6 +104,8 @@ module brume #(
   logic         discard;
   logic         rollback;
   logic         port_open;
+  logic         port_running;
+  logic         input_ready;
   logic [3:0]   slot_ready;
   logic [3:0]   slot_released;
   logic [31:0]  slot_frames;
@@ -184,7 +186,7 @@ module brume #(
     .secret_clear   (secret_clear),
     .cfg_valid      (cfg_valid),
     .cfg_data       (cfg_data),
-    .cfg_ready      (cfg_ready),
+    .cfg_ready      (input_ready),
     .hash_valid     (hash_valid),
     .hash_block     (hash_block),
     .hash_last      (hash_last),
@@ -206,7 +208,8 @@ module brume #(
     .tag_valid      (tag_valid),
     .tag_block      (tag_block),
     .rollback       (rollback),
-    .port_open      (port_open)
+    .port_open      (port_open),
+    .port_running   (port_running)
   );
 
   // Keystream engines
@@ -383,6 +386,12 @@ module brume #(
     .segment_count  (segment_count)
   );
 
+  // Close the port under the scan lock
+  // The port-side registers are on scan chains, so after scan exit they can
+  // hold an open port until the lock has crossed into the port domain. The
+  // lock is static outside scan entry and core reset.
+  assign cfg_ready = input_ready & ~scan_lock;
+
   // Assemble status word
   assign status = {
     4'h0,
@@ -395,7 +404,7 @@ module brume #(
     rollback,
     header_error_seen,
     tag_fail,
-    port_open,
+    port_open & port_running,
     hash_subkey_valid,
     key_valid
   };

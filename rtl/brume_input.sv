@@ -39,14 +39,17 @@ module brume_input (
   output logic [127:0] tag_block,
 
   input  logic         rollback,
-  input  logic         port_open
+  input  logic         port_open,
+  output logic         port_running
 );
 
   // Backlog limit in words accepted and not yet hashed
-  // Nominal pacing keeps about 11 words in the loop from the port through
-  // GHASH and back; 13 leaves room for phase jitter while keeping GHASH at
-  // most one block behind when cfg_clk runs at core_clk.
-  localparam int BACKLOG_LIMIT = 13;
+  // Nominal pacing holds 10 to 11 words in the loop from the pins through
+  // GHASH and back to this side. With cfg_clk at core_clk the same count
+  // lets GHASH fall at most a few cycles behind, so the verdict stays within
+  // 22 cycles. A limit of 10 throttles nominal pacing and 12 misses the
+  // verdict at the fast ratio.
+  localparam int BACKLOG_LIMIT = 11;
   localparam int DEPTH_LOG2    = 4;
 
   logic                cfg_reset_n;
@@ -167,6 +170,9 @@ module brume_input (
     .run           (core_run),
     .clear_pointers(core_clear_pointers)
   );
+
+  // Report both sides running
+  assign port_running = core_run;
 
   // Sequence the segment
   brume_input_sequencer sequencer (

@@ -155,7 +155,7 @@ module brume_input_sequencer (
   // Mark segment events
   assign tag_done    = complete && phase_q == PHASE_TAG;
   assign load_block  = complete && phase_q != PHASE_TAG && !(phase_q == PHASE_HEADER && header_bad);
-  assign load_length = length_pending_q && hash_free && !load_block;
+  assign load_length = length_pending_q && hash_free && !load_block && !(stop_seen && length_in_flight_q);
   assign stop_seen   = running_q && !run;
   assign grant_taken = slot_request && slot_grant;
 
@@ -176,7 +176,12 @@ module brume_input_sequencer (
       assembly_q     <= '0;
       cipher_block_q <= '0;
     end else if (pop) begin
-      assembly_q[127 - 32 * word_q -: 32] <= read_data;
+      case (word_q)
+        2'd0:    assembly_q[127:96] <= read_data;
+        2'd1:    assembly_q[95:64] <= read_data;
+        2'd2:    assembly_q[63:32] <= read_data;
+        default: assembly_q[31:0] <= read_data;
+      endcase
       if (complete && phase_q == PHASE_CIPHER) begin
         cipher_block_q <= block;
       end
