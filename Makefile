@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/brume.toml
 
-.PHONY: all test bench mutants early check-floorplan signoff model
+.PHONY: all test bench mutants early reset-x signoff
 
 all: flow-place
 
@@ -22,5 +22,13 @@ mutants:
 early: flow-place
 	signoff run $(CONFIG) --early $(FLOW_PLACED_ODB)
 
+# Check that no control output is unknown after reset, in Icarus
+reset-x:
+	tests/xprop/run.sh
+
 # Run the short test suite of CI
-test: model-test mutants flow-place early check-floorplan
+test: model-test reset-x mutants flow-place early check-floorplan
+
+# Run every sign-off check on what the flow has built so far
+signoff: flow-place reset-x
+	signoff run $(CONFIG)
