@@ -31,14 +31,14 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The length is counted in frames of four blocks, so every segment is
        whole frames.
-     - ``shapes`` sends one-frame segments and odd frame counts and checks
-       every address, beat and ``fw_last``.
+     - ``backpressure`` sends one-frame segments and odd frame counts and
+       checks every address, beat and ``fw_last``.
    * - With all resets released together and the host sending at once, the
        header is hashed with H = 0 before the fuse read ends, and a valid
        bitstream fails.
      - serious
      - ``cfg_ready`` stays low until the key is loaded and H is computed.
-     - ``firstword`` offers the first word in the first cycle after reset.
+     - ``startup`` offers the first word in the first cycle after reset.
    * - ``core_rst_n`` alone in mid-segment resets one FIFO pointer while the
        other side keeps its own, so stale words are popped and ciphertext is
        parsed as a header. ``cfg_rst_n`` alone is the mirror case.
@@ -46,9 +46,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Each reset is synchronized into the other side. Both sides stop, clear
        their own pointers on their own clock and reopen only after both have
        acknowledged. The segment in flight is aborted without a tag failure.
-     - ``resets`` applies each reset alone in mid-segment, at the minimum
-       length, together, from random states and at each cycle of a word's
-       crossing, then sends a full segment that must pass.
+     - ``resetalone`` applies each reset alone in mid-segment, ``resetmin``
+       at the minimum length, alone and together, from random states, and
+       ``resetsweep`` at each half cycle around a segment's last tag word.
+       A full segment must pass after each.
    * - Segment n fails its tag while n+1 is filling, and n+1 later passes and
        is written after the zeroize request.
      - serious
@@ -64,8 +65,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The first core edge in test mode clears every secret before the core
        chains can shift. A scan lock on no chain keeps the port closed until
        ``core_rst_n``. Functional outputs are held inactive in test mode.
-     - ``scanexit`` offers a segment after scan. The scan shift simulation of
-       the netlist reads the first unload after entry.
+     - ``scan`` offers a segment after scan. The scan shift simulation of the
+       netlist, which is to read the first unload after entry, is not built
+       yet.
    * - With ``hresetn`` released through a synchronizer, an AHB write in the
        first cycle after reset is lost while ``hreadyout`` is already 1.
      - serious
@@ -109,24 +111,25 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - The scan lock, as well as ``test_mode``, holds ``fw_valid``,
        ``zeroize_req`` and the fuse controls inactive until ``core_rst_n``.
-     - ``scanexit`` shifts random state and lowers ``test_mode`` without a
-       reset.
+     - ``scan`` shifts in test mode and lowers ``test_mode`` without a
+       reset, then checks that the outputs stay inactive until
+       ``core_rst_n``.
    * - A header with J0 = 0^96 || FFFFFFFF makes the first keystream block
        equal H, which lands in staging and could be read out by scan.
      - serious
      - Scan entry also clears the keystream buffer and every plaintext and
        ciphertext register. While ``test_mode`` is 1 the SRAMs are not read
        and their captured data is forced to 0.
-     - The scan shift simulation of the netlist. ``scanexit`` checks that
-       ``fw_valid`` stays 0.
+     - The scan shift simulation of the netlist (not built yet). ``scan``
+       checks that ``fw_valid`` stays 0 in test mode and under the lock.
    * - ``scan_en`` raised alone, with ``test_mode`` low, shifts the live key
        to ``scan_out``.
      - serious
      - The flip-flops' scan enable is ``scan_en`` and ``test_mode`` together,
        and for core chains also the end of the secret clear. ``scan_out`` is
        0 otherwise.
-     - ``scanexit`` toggles ``scan_en`` alone during traffic and checks that
-       the traffic and ``scan_out`` are unaffected.
+     - ``scan`` toggles ``scan_en`` alone during traffic and checks that the
+       traffic and ``scan_out`` are unaffected.
    * - ``core_rst_n`` discards verified slots that the host believes kept,
        and leaves a partly sent frame without ``fw_last``.
      - serious
@@ -134,7 +137,7 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        slot and that the host resends every segment not wholly sent, while
        ``cfg_rst_n`` keeps complete, verified and sending slots. The receiver
        drops an incomplete frame on ``core_rst_n`` or ``zeroize_req``.
-     - ``resets`` checks both rules.
+     - ``resetalone`` checks both rules.
    * - A port-side reset that clears the core's read pointer directly, or the
        write pointer in a non-Gray step, lets the core pop a stale word as a
        tag word and fail a valid segment.
@@ -142,5 +145,5 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Each reset is synchronized into the other side, which stops pops and
        blocks the verdict, clears its pointers on its own clock and reopens
        only after both sides acknowledge.
-     - ``resets`` sweeps the reset instant over each cycle of a word's
-       crossing, with a tag arriving.
+     - ``resetsweep`` sweeps the reset instant in half-cycle steps around
+       a segment's last tag word.

@@ -245,8 +245,14 @@ Tag failure of segment n while n+1 fills      Rollback: n+1 is discarded and nev
                                               is freed and GHASH cleared, with no tag
                                               failure and no zeroize request. Slots that
                                               are complete, verified or sending are kept
-                                              and sent. After the port reopens, the host
-                                              restarts with a header.
+                                              and sent. The tag block takes up to 24 core
+                                              cycles to complete in the core after its
+                                              last word is taken, so a segment whose last
+                                              tag word was taken within 24 core cycles of
+                                              the reset may be kept or aborted. After the
+                                              port reopens, the host restarts with a
+                                              header, and resends a segment that was
+                                              aborted.
 ``core_rst_n`` alone                          Every slot is discarded, verified and partly
                                               sent ones too. ``fw_valid`` falls at once;
                                               the receiver must drop an incomplete frame
