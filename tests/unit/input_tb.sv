@@ -5,7 +5,7 @@
 module input_tb;
 
   localparam int CORE_PERIOD   = 8000;
-  localparam int BACKLOG_LIMIT = 13;
+  localparam int BACKLOG_LIMIT = 11;
   localparam int VERDICT_LIMIT = 22;
 
   // Clocks and resets
@@ -121,6 +121,7 @@ module input_tb;
   bit           segment_granted [$];
   bit           segment_tagged [$];
   bit           segment_started [$];
+  bit           segment_flushed [$];
   longint       segment_tag_cycle [$];
   int           verdict_worst = 0;
   int           verdicts = 0;
@@ -139,6 +140,10 @@ module input_tb;
         return -1;
       end
       segment = expected_segment[channel * 1000000 + cursor[channel]];
+      if (segment_flushed[segment]) begin
+        cursor[channel]++;
+        continue;
+      end
       if (expected_value[channel * 1000000 + cursor[channel]] == value) begin
         if (segment_aborted[segment] && channel == 3) begin
           fail($sformatf("aborted segment %0d produced its tag", segment));
@@ -193,6 +198,7 @@ module input_tb;
     segment_granted.push_back(0);
     segment_tagged.push_back(0);
     segment_started.push_back(0);
+    segment_flushed.push_back(0);
     segment_tag_cycle.push_back(0);
     words.push_back(32'(frames));
     words.push_back(0);
@@ -261,6 +267,10 @@ module input_tb;
     end
     if (host_restart) begin
       host_restart = 0;
+      if (host_words.size() != 0 && !segment_started[host_segment]) begin
+        segment_aborted[host_segment] = 1;
+        segment_dead[host_segment] = 1;
+      end
       host_words.delete();
     end
     if (host_enable && host_words.size() == 0 && segments_sent < segments_target) begin
@@ -305,6 +315,9 @@ module input_tb;
         end
       end
       last_take = core_cycle;
+      if (ghash_busy && ghash_step == 7 && !hash_last_taken) begin
+        hashed_words += 4;
+      end
       if (hash_last && segment >= 0 && measure_verdict && segment_tag_cycle[segment] > 0) begin
         verdict = int'(core_cycle - segment_tag_cycle[segment]) + 8 + 2 + 1;
         verdicts++;
@@ -338,6 +351,8 @@ module input_tb;
 
   // Staging, slots and tag models
   int grant_delay = 0;
+  int flush_countdown = 0;
+  bit reset_pending = 0;
   int aborts = 0;
   int tags_seen = 0;
 
@@ -377,6 +392,29 @@ module input_tb;
         fail("header_error on a legal header");
       end
     end
+    if (flush_countdown > 0) begin
+      flush_countdown--;
+      if (flush_countdown == 0) begin
+        for (int s = 0; s < segment_aborted.size(); s++) begin
+          if (segment_aborted[s] || segment_dead[s]) begin
+            segment_flushed[s] = 1;
+          end
+        end
+      end
+    end
+    if (reset_pending && !(rst_n && dut.core_run)) begin
+      reset_pending = 0;
+      accepted_words.delete();
+      flush_countdown = 4;
+      for (int s = 0; s < segment_aborted.size(); s++) begin
+        if (segment_started[s] && !segment_tagged[s]) begin
+          segment_aborted[s] = 1;
+        end
+        if (segment_started[s] && !core_rst_n) begin
+          segment_dead[s] = 1;
+        end
+      end
+    end
     cipher_ready <= stalls ? ($urandom_range(0, 9) < 7) : 1'b1;
     if (slot_request && !slot_grant) begin
       if (grant_delay == 0) begin
@@ -391,8 +429,11 @@ module input_tb;
   end
 
   // Check every popped word
-  bit core_run_previous = 0;
   int pops = 0;
+
+  always @(negedge cfg_rst_n or negedge core_rst_n) begin
+    reset_pending = 1;
+  end
 
   always @(posedge core_clk) begin
     if (rst_n && dut.read_enable) begin
@@ -406,26 +447,12 @@ module input_tb;
         void'(accepted_words.pop_front());
       end
     end
-    if ((core_run_previous && !dut.core_run) || !rst_n) begin
-      accepted_words.delete();
-      for (int s = 0; s < segment_aborted.size(); s++) begin
-        if (segment_started[s] && !segment_tagged[s]) begin
-          segment_aborted[s] = 1;
-        end
-        if (segment_started[s] && !rst_n) begin
-          segment_dead[s] = 1;
-        end
-      end
-    end
-    core_run_previous = rst_n && dut.core_run;
   end
 
   // Track the backlog
-  int backlog_base = 0;
-
   always @(posedge core_clk) begin
     int backlog;
-    backlog = int'(accepted_count) - backlog_base - hashed_words;
+    backlog = int'(accepted_count) - hashed_words;
     if (measure_verdict && backlog > backlog_worst) begin
       backlog_worst = backlog;
     end
@@ -460,6 +487,7 @@ module input_tb;
   // Run one scenario
   task automatic settle_and_check(input string label);
     int idle = 0;
+    longint start_cycle = core_cycle;
     while (idle < 400) begin
       @(posedge core_clk);
       if (host_words.size() == 0 && segments_sent >= segments_target && !hash_valid && !ghash_busy
@@ -468,7 +496,7 @@ module input_tb;
       end else begin
         idle = 0;
       end
-      if (core_cycle > 4000000) begin
+      if (core_cycle - start_cycle > 400000) begin
         fail($sformatf("%s: time-out", label));
         break;
       end
@@ -505,6 +533,7 @@ module input_tb;
     segment_granted.delete();
     segment_tagged.delete();
     segment_started.delete();
+    segment_flushed.delete();
     segment_tag_cycle.delete();
     accepted_words.delete();
     host_words.delete();
@@ -647,14 +676,17 @@ module input_tb;
              label, segments_sent, tags_seen, aborts, pops, errors);
   endtask
 
-  task automatic run_nominal();
-    $display("nominal pacing: cfg_clk at half of core_clk, word every cfg cycle");
+  task automatic run_nominal(input int phase);
+    $display("nominal pacing: cfg_clk at half of core_clk, phase %0d ps, word every cfg cycle", phase);
     nominal = 1;
     stalls = 0;
     measure_verdict = 1;
     valid_percent = 100;
     segments_target = 8;
     start_scenario(2 * CORE_PERIOD, 40);
+    cfg_half = CORE_PERIOD + phase;
+    @(posedge cfg_clk);
+    cfg_half = CORE_PERIOD;
     settle_and_check("nominal");
     checks++;
     begin
@@ -735,15 +767,14 @@ module input_tb;
     frames_max = 2;
     segments_target = 1000;
     start_scenario(cfg_period, 10);
-    trigger_word = at_tag ? 0 : 30;
-    fork
-      begin
-        wait (segments_sent >= 1 && host_words.size() != 0 && host_index >= 1);
-        if (at_tag) begin
-          trigger_word = int'(accepted_count) + host_words.size() - host_index;
-        end
+    if (at_tag) begin
+      while (!(segments_sent >= 1 && host_words.size() != 0 && host_index >= 1)) begin
+        @(posedge cfg_clk);
       end
-    join
+      trigger_word = int'(accepted_count) + host_words.size() - host_index;
+    end else begin
+      trigger_word = 30;
+    end
     @(trigger);
     #(step * CORE_PERIOD / 4 + 1);
     pulse_reset(which_core, 8);
@@ -751,6 +782,39 @@ module input_tb;
     segments_target = segments_sent + 2;
     settle_and_check("reset sweep");
     frames_max = 8;
+  endtask
+
+  task automatic finish_run();
+    // A word counts as hashed here only when its block finishes, up to one
+    // block later than the digit schedule that the port side follows.
+    $display("backlog worst %0d words accepted and not hashed (limit %0d plus one block)", backlog_worst, BACKLOG_LIMIT);
+    if (backlog_worst > BACKLOG_LIMIT + 4) begin
+      fail("backlog over the limit");
+    end
+    if (errors == 0) begin
+      $display("PASS input unit bench");
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("FAIL input unit bench: %0d errors", errors);
+      $display("0 passed, 1 failed");
+    end
+    $finish;
+  endtask
+
+  task automatic run_traffic();
+    for (int phase = 100; phase < 2 * CORE_PERIOD; phase += 1900) begin
+      run_nominal(phase);
+    end
+    run_fast(CORE_PERIOD + 300, 6);
+    run_fast(CORE_PERIOD * 5 / 4, 4);
+    run_fast(CORE_PERIOD * 3 / 2, 4);
+    run_fast(CORE_PERIOD * 2 - 300, 4);
+    if ($test$plusargs("quick")) begin
+      finish_run();
+    end
+    for (int s = 0; s < 12; s++) begin
+      run_random(s);
+    end
   endtask
 
   initial begin
@@ -761,13 +825,8 @@ module input_tb;
 
     test_key_loader();
 
-    run_nominal();
-    run_fast(CORE_PERIOD + 300, 6);
-    run_fast(CORE_PERIOD * 5 / 4, 4);
-    run_fast(CORE_PERIOD * 3 / 2, 4);
-    run_fast(CORE_PERIOD * 2 - 300, 4);
-    for (int s = 0; s < 12; s++) begin
-      run_random(s);
+    if (!$test$plusargs("resets_only")) begin
+      run_traffic();
     end
     for (int s = 0; s < 12; s++) begin
       run_random_resets(s);
@@ -783,15 +842,7 @@ module input_tb;
       end
     end
 
-    $display("backlog worst %0d words (limit %0d)", backlog_worst, BACKLOG_LIMIT);
-    if (errors == 0) begin
-      $display("PASS input unit bench");
-      $display("1 passed, 0 failed");
-    end else begin
-      $display("FAIL input unit bench: %0d errors", errors);
-      $display("0 passed, 1 failed");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -25,5 +25,5 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME \
   "$here/input_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "build failed"; exit 1; }
 
 echo "running with seed $seed"
-"$build/obj/Vinput_tb" +seed="$seed" | tee "$build/run_$seed.log"
+stdbuf -oL "$build/obj/Vinput_tb" +seed="$seed" "${@:2}" | tee "$build/run_$seed.log"
 grep -q '^PASS input unit bench' "$build/run_$seed.log"
