@@ -1762,6 +1762,24 @@ module brume_tb;
       repeat (600) @(posedge core_clk);
       scan_toggle = 1'b0;
       repeat (4) @(posedge core_clk);
+
+      // Pulse both port resets in test mode, where they bypass the synchronizers
+      note("cfg_rst_n and core_rst_n pulsed in test mode");
+      fork
+        pulse_core_reset(minimum_reset());
+        begin
+          #(2.0 * core_period);
+          pulse_cfg_reset(minimum_reset());
+        end
+      join
+      repeat (40) @(posedge core_clk);
+      if (fuse_reads != 1)
+        fail($sformatf("%0d fuse reads after a core_rst_n in test mode, expected 1", fuse_reads));
+      expect_status("after core_rst_n in test mode", ALL_BITS, SCAN_LOCK);
+
+      // Release the port reset at the edge before test mode ends
+      pulse_cfg_reset(minimum_reset());
+      @(negedge cfg_clk);
       test_mode_request = 1'b0;
       core_period = saved_core;
       cfg_period = saved_cfg;
