@@ -22,7 +22,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wall -Wno-fatal -Wno-DECLF
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$root/tests/unit/staging_clock_gate.sv" \
+    "$root/tests/unit/clock_gate_model.sv" \
     "$rtl/brume_sram_512x64.sv" \
     "$rtl/brume_sram_256x32.sv" \
     "$rtl/brume_staging.sv" \
