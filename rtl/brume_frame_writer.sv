@@ -34,6 +34,8 @@ module brume_frame_writer (
     localparam int BUFFER_DEPTH = 3;
 
     logic         buffer_clock;
+    logic         output_enable;
+    logic         output_clock;
     logic         buffer_enable;
 
     logic [1:0]   send_pointer_q;
@@ -308,7 +310,19 @@ module brume_frame_writer (
         end
     end
 
-    always_ff @(posedge buffer_clock or negedge rst_n) begin
+    // Gate the output register on its load
+    // The load depends on fw_ready, which arrives late at the pin. As a clock
+    // gate enable it reaches one cell instead of the 160 output flops.
+    assign output_enable = out_load | secret_clear;
+
+    brume_clock_gate output_gate (
+        .clk         (clk),
+        .enable      (output_enable),
+        .test_enable (test_mode),
+        .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             out_data_q <= '0;
             out_address_q <= '0;
@@ -318,7 +332,7 @@ module brume_frame_writer (
             out_last_q <= 1'b0;
         end else if (secret_clear) begin
             out_data_q <= '0;
-        end else if (out_load) begin
+        end else begin
             out_data_q <= out_from_buffer ? buffer_data_q[head_q] : read_data;
             out_address_q <= out_from_buffer ? buffer_address_q[head_q] : incoming_address;
             out_slot_q <= out_from_buffer ? buffer_slot_q[head_q] : capture_slot_q;
