@@ -17,8 +17,15 @@ pdn_channels                power grid  -         -         -          -        
 place_two_engines           placement   -0.379    -3.442    -0.503     21,269    -    910,081
 place_one_engine            placement   -0.089    -0.330    -0.488     8,748     -    681,472
 place_grown_outline         placement   -0.048    -0.086    -0.473     11,540    n/a  907,637
+place_ci_6b3b5af            placement   -0.260    -2.635    -0.501     10,949    n/a  908,550
+place_output_gate           placement   -0.014    -0.300    -0.513     10,626    n/a  899,757
 check_floorplan_bad_input   check       -         -         -          -         -    -
+cts_sram_advance            clock tree  +0.144    0.000     -0.064     -         -    975,157
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
+
+Clock tree and global route rows have propagated clocks and both corners
+loaded. Their WNS and TNS are setup at the slow corner, and their hold is
+the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan
 removes. Placement areas hold every cell after placement: scan flops, tie
