@@ -108,3 +108,41 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 flow-always:
+
+# Clock tree, timing repair and global route
+FLOW_CTS_ODB = $(FLOW_BUILD)/cts.odb
+FLOW_CTS_REPORT = $(FLOW_BUILD)/reports/cts_timing.txt
+FLOW_CTS_PICTURE = $(FLOW_BUILD)/reports/cts_arrivals.png
+FLOW_GRT_ODB = $(FLOW_BUILD)/grt.odb
+
+.PHONY: flow-cts flow-grt
+
+flow-cts: $(FLOW_CTS_ODB) $(FLOW_CTS_REPORT) $(FLOW_CTS_PICTURE)
+flow-grt: $(FLOW_GRT_ODB)
+
+# Clock trees and repair at both corners
+$(FLOW_BUILD)/cts.inputs: $(FLOW_PLACED_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.inputs
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+
+# Clock tree reports in a session of their own
+$(FLOW_BUILD)/report_cts.inputs: $(FLOW_CTS_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/report_cts.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_CTS_REPORT): $(FLOW_BUILD)/report_cts.inputs
+	$(call flow_run,report_cts,$(FLOW_OPENROAD) flow/report_cts.tcl)
+
+$(FLOW_BUILD)/cts_picture.inputs: $(FLOW_CTS_REPORT) flow-always
+	$(call flow_inputs,$(FLOW_BUILD)/reports/cts_arrivals.csv flow/clock_picture.py)
+
+$(FLOW_CTS_PICTURE): $(FLOW_BUILD)/cts_picture.inputs
+	$(call flow_run,cts_picture,python3 flow/clock_picture.py $(FLOW_BUILD))
+
+# Global route
+$(FLOW_BUILD)/grt.inputs: $(FLOW_CTS_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.inputs
+	$(call flow_run,grt,$(FLOW_OPENROAD) flow/route_global.tcl)

@@ -21,6 +21,7 @@ place_ci_6b3b5af            placement   -0.260    -2.635    -0.501     10,949   
 place_output_gate           placement   -0.014    -0.300    -0.513     10,626    n/a  899,757
 check_floorplan_bad_input   check       -         -         -          -         -    -
 cts_sram_advance            clock tree  +0.144    0.000     -0.064     -         -    975,157
+grt_first_route             global rt.  -0.269    -4.073    -0.088     13,750    -    975,157
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -34,4 +35,6 @@ cells and repair buffers.
 The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
-keep-out in the south-west corner.
+keep-out in the south-west corner. cts_sram_advance.png is written by
+flow/clock_picture.py and shows each register's clock arrival at the slow
+corner.

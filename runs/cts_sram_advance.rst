@@ -61,6 +61,9 @@ cfg_clk skew                       ideal            0.229 ns         0.157 ns
 hclk skew                          ideal            0.034 ns         0.043 ns
 =================================  ===============  ===============  ===============
 
+Skew is the spread of the registers' late rising arrivals at one corner,
+which bounds the skew of every register pair.
+
 Hold repair added 696 buffers (645 in the first pass, 51 after
 legalization), and setup repair 2. The database holds 68,090 cells of
 975,157 um2, 7.4% more than the placed 907,637 um2, most of it the 1,219
@@ -108,7 +111,11 @@ Open
 ----
 
 The register skew is 0.846 ns at the slow corner, far over the target of
-150 ps. A scratch build of the tree with the same options was measured
+150 ps. cts_sram_advance.png shows each register's arrival at the slow
+corner, from 2.148 ns (blue) to 2.770 ns (red), the least and greatest 1%
+left out, over the SRAMs tinted by their own arrival. It is drawn by
+``flow/clock_picture.py`` from the report's ``cts_arrivals.csv``. Channel A
+is red over its west half, and the east column is blue. A scratch build of the tree with the same options was measured
 before the SRAM hook-up, with the registers grouped by name. The SRAM capture registers in the channels
 arrived latest (``staging.capture_low_q``, mean 2.67 ns, up to 2.76 ns)
 and part of the frame writer's buffer registers earliest

@@ -1,0 +1,81 @@
+# Brume-CFG global route
+
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+set block [ord::get_db_block]
+file mkdir $build/reports
+set summary [open $build/reports/grt.txt w]
+
+# Report to the summary and the log
+proc note {channel text} {
+  puts $channel $text
+  puts "flow: $text"
+}
+
+# Reserve routing resources
+# Metal2 is kept the emptiest, since crowding it slows detailed routing the most.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Take the spacing rules off the clock nets
+# Under overflow the router drops one net's rule at a time (GRT-0273) and starts all its rounds again, so with
+# 30 rounds it had not ended after 12 minutes.
+set ruled_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled_nets
+  }
+}
+puts "flow: took the spacing rule off $ruled_nets clock nets"
+
+# Route globally
+# Overflow is allowed so that a congested run still writes its figures and database, and five rip-up rounds
+# give them in minutes.
+set route_rounds 5
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations $route_rounds -verbose \
+  -congestion_report_file $build/reports/grt_congestion.rpt
+set route_log [utl::teeStringEnd]
+set rows 0
+foreach line [split $route_log "\n"] {
+  if {[regexp {^(Metal\d|Total)\s+\d+\s+\d+} $line] || [regexp {overflow} $line]} {
+    puts $summary "route: $line"
+    incr rows
+  }
+}
+if {!$rows} {
+  utl::error FLW 60 "global route printed no usage table"
+}
+
+# Report slack with route parasitics
+estimate_parasitics -global_routing
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1]
+    set wns [tcl::mathfunc::min {*}[lmap path $worst {$path slack}]]
+    set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+    note $summary [format "global route, %s: %s WNS %.3f ns, TNS %.3f ns" $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
+  }
+  set sram_hold [find_timing_paths -scenes $corner -path_delay min -to $sram_inputs -group_path_count 1]
+  note $summary [format "global route, %s: SRAM input hold worst %.3f ns" $corner \
+    [expr {[tcl::mathfunc::min {*}[lmap path $sram_hold {$path slack}]] * 1e9}]]
+}
+file delete $build/reports/grt_paths.txt
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 3 >> $build/reports/grt_paths.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 3 >> $build/reports/grt_paths.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.txt
+note $summary [format "violations: slew %d, capacitance %d, fanout %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+close $summary
+
+# Save
+write_guides $build/grt.guide
+save_stage grt
