@@ -90,6 +90,7 @@ module brume_frame_writer (
     logic         out_last_q;
 
     logic         take;
+    logic         offered;
     logic         out_from_buffer;
     logic         out_source;
     logic         out_load_idle;
@@ -218,7 +219,9 @@ module brume_frame_writer (
     // Skid buffer and output register
     // fw_ready reaches only the output register load and the buffer pointers.
     // Every read is covered by a credit, so a beat never arrives at a full buffer.
-    assign take = fw_valid_q & fw_ready;
+    // A beat counts as taken only while fw_valid shows it, so fw_ready under the
+    // scan lock takes nothing.
+    assign take = offered & fw_ready;
 
     // Split the output load around fw_ready
     // The source and both load terms come from registers, so the late
@@ -226,7 +229,7 @@ module brume_frame_writer (
     assign out_from_buffer = count_q != 2'd0;
     assign out_source = ~discard & (out_from_buffer | incoming);
     assign out_load_idle = out_source & ~out_full_q;
-    assign out_load_taken = out_source & fw_valid_q;
+    assign out_load_taken = out_source & offered;
     assign out_load = out_load_idle | (out_load_taken & fw_ready);
     assign out_free = ~out_full_q | take;
     assign pop = out_free & (count_q != 2'd0);
@@ -367,7 +370,8 @@ module brume_frame_writer (
 
     // Hold fw_valid inactive in test and under the scan lock
     // The gate follows the flop because scan shifting can load it with any value.
-    assign fw_valid = fw_valid_q & ~test_mode & ~scan_lock;
+    assign offered = fw_valid_q & ~test_mode & ~scan_lock;
+    assign fw_valid = offered;
     assign fw_addr = out_address_q;
     assign fw_data = out_data_q;
     assign fw_last = out_last_q;

@@ -1,5 +1,5 @@
 # Brume-CFG base revision
-include = "signoff/brume.limits.toml"
+include = ["signoff/brume.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

@@ -31,6 +31,7 @@ module brume_tb;
   localparam logic [31:0] SCAN_LOCK = 32'h100;
   localparam logic [31:0] SW_ROLLBACK = 32'h200;
   localparam logic [31:0] FLAG_BITS = 32'h3FF;
+  localparam logic [31:0] SLOT_BITS = 32'h0FFF_0000;
   localparam logic [31:0] ALL_BITS = 32'hFFFF_FFFF;
   localparam logic [31:0] READY_STATE = KEY_LOADED | H_READY | PORT_OPEN;
 
@@ -1480,6 +1481,33 @@ module brume_tb;
           wait_written($sformatf("sweep step %0d", step), 20000);
         end
       end
+
+      // Sweep cfg_rst_n over the next header with the port backlog full
+      note("cfg_rst_n swept with cfg_clk at 8.5 ns");
+      cfg_period = 8.5;
+      for (int step = 0; step < 48; step++) begin
+        host_send(3, 4);
+        wait_host_word(3, last - 1, 20000);
+        target = cfg_edge + 2.0 * cfg_period + step * core_period / 2.0;
+        if (target > $realtime)
+          #(target - $realtime);
+        apply_resets(RESET_CFG, 0.0);
+        wait_written($sformatf("fast sweep step %0d", step), 20000);
+      end
+      cfg_period = 2.0 * core_period;
+
+      // Sweep a second reset over the port's reopening
+      for (int kind = 0; kind < 4; kind++) begin
+        note($sformatf("second%s swept over the reopening after%s", reset_text(sets[kind % 2]),
+                       reset_text(sets[kind / 2])));
+        for (int step = 0; step < 32; step++) begin
+          apply_resets(sets[kind / 2], 0.0);
+          #(step * core_period);
+          apply_resets(sets[kind % 2], 0.0);
+          host_send(step % 3, step % 3);
+          wait_written($sformatf("reopening step %0d", step), 20000);
+        end
+      end
       host_verbose = 1'b1;
       host_send(11, 11);
       wait_written("full segment after the sweep", 20000);
@@ -1723,6 +1751,88 @@ module brume_tb;
       expect_counters("after the rollbacks", segment_total, segment_total, segment_total);
     endtask
 
+    // Hold verified segments across test mode, the first with a given beat offered
+    static task automatic hold_across_scan_lock(input int first, input int last, input int taken);
+      logic [31:0] status;
+      logic [31:0] frames;
+      logic [31:0] verified;
+      string what;
+      int reads;
+      int waited;
+      int sent;
+      int sending;
+      int polls;
+      int frames_sent;
+      what = $sformatf("beat %0d of segment %0d held", taken, first);
+      reads = fuse_reads;
+      frames_sent = 0;
+      for (int segment = first; segment <= last; segment++)
+        frames_sent = frames_sent + segment_frames[segment];
+
+      // Take the beats ahead of the held one
+      // Each edge is sampled 0.1 ns late so that the receiver has already counted its beat, and
+      // fw_ready falls at the next falling edge with exactly the wanted beats taken.
+      ready_mode = (taken > 0) ? READY_HIGH : READY_LOW;
+      host_send(first, last);
+      waited = 0;
+      while (taken > 0 && !(expect_queue.size() != 0 && expect_queue[0] == first && receive_beat == taken)
+             && waited < 20000) begin
+        @(posedge core_clk);
+        #0.1;
+        waited = waited + 1;
+      end
+      ready_mode = READY_LOW;
+
+      // Wait for every segment to be verified
+      sent = 0;
+      polls = 0;
+      while (sent < last - first + 1 && polls < 200) begin
+        read_status(status);
+        sent = 0;
+        for (int slot = 0; slot < 4; slot++)
+          sent = sent + int'(status[16 + 3 * slot +: 3] == 3'd3 || status[16 + 3 * slot +: 3] == 3'd4);
+        polls = polls + 1;
+      end
+
+      // Read the held state once the snapshot has been renewed
+      repeat (24) @(posedge hclk);
+      read_status(status);
+      read_register(ADDRESS_FRAMES, frames);
+      read_register(ADDRESS_VERIFIED, verified);
+      sent = 0;
+      sending = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        sent = sent + int'(status[16 + 3 * slot +: 3] == 3'd3);
+        sending = sending + int'(status[16 + 3 * slot +: 3] == 3'd4);
+      end
+      if (sending != 1 || sent != last - first || !fw_valid || receive_beat != taken
+          || fw_last !== (taken % 4 == 3))
+        fail($sformatf("%s: one segment sending and %0d verified expected, fw_valid %0b, fw_last %0b, %0d beats taken: %s",
+                       what, last - first, fw_valid, fw_last, receive_beat, status_text(status)));
+      else
+        note($sformatf("%s, fw_last %0b: %s", what, fw_last, status_text(status)));
+
+      // Enter test mode without shifting, then raise fw_ready under the scan lock
+      @(posedge core_clk);
+      test_mode_request = 1'b1;
+      repeat (20) @(posedge core_clk);
+      test_mode_request = 1'b0;
+      ready_mode = READY_HIGH;
+      note($sformatf("%s: test mode left, fw_ready high under the scan lock", what));
+      repeat (400) @(posedge core_clk);
+      expect_status({what, " under the scan lock"}, SLOT_BITS | SCAN_LOCK, (status & SLOT_BITS) | SCAN_LOCK);
+      expect_counters({what, " under the scan lock"}, int'(verified), int'(frames), -1);
+
+      // Leave the lock and resend the segments whole
+      pulse_core_reset(minimum_reset());
+      pulse_cfg_reset(minimum_reset());
+      wait_written({what, ", resent after the scan lock"}, 20000);
+      expect_status({what, ", resent after the scan lock"}, ALL_BITS, READY_STATE);
+      expect_counters({what, ", resent after the scan lock"}, last - first + 1, frames_sent, last - first + 1);
+      if (fuse_reads != reads + 1)
+        fail($sformatf("%s: %0d fuse reads, expected %0d", what, fuse_reads, reads + 1));
+    endtask
+
     // Scan entry and exit
     static task automatic run_scan();
       realtime saved_core;
@@ -1799,6 +1909,13 @@ module brume_tb;
       expect_status("after core_rst_n", ALL_BITS, READY_STATE);
       if (fuse_reads != 2)
         fail($sformatf("%0d fuse reads, expected 2", fuse_reads));
+
+      // Hold segments across test mode at three beats
+      // With the third beat held the frame's last beat waits right behind it, and with the last beat
+      // held no segment follows. Neither may be counted as a frame when fw_ready rises under the lock.
+      hold_across_scan_lock(0, 1, 0);
+      hold_across_scan_lock(2, 3, 2);
+      hold_across_scan_lock(4, 4, 3);
     endtask
 
     // Port clock faster than half the core clock
