@@ -29,6 +29,66 @@ reset-x:
 # Run the short test suite of CI
 test: model-test reset-x mutants flow-place early check-floorplan
 
-# Run every sign-off check on what the flow has built so far
-signoff: flow-place reset-x
-	signoff run $(CONFIG)
+# Build the layout and run the project's own checks and every sign-off check
+# Each check runs even after another fails, so that one run gives every figure.
+SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-clock check-topmetal2 scan-shift
+
+signoff: flow-gds
+	@status=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(CONFIG) || status=1; \
+	echo "signoff: own checks and sign-off ended with status $$status"; \
+	exit $$status
+
+# Clock tree, TopMetal2 and supply feed points
+ODB ?= build/flow/final.odb
+GDS ?= build/flow/final.gds
+SPEF_SLOW ?=
+SPEF_FAST ?=
+CHECK_BUILD ?= build/clockir
+CHECK_TIMEOUT ?= 1800
+POWER_ODB ?= $(FLOW_PDN_ODB)
+POWER_TOML = signoff/power.toml
+
+.PHONY: check-clock check-topmetal2 power-sources
+
+# Check skew, insertion delay and the SRAM clock advance, one corner a session
+# Each corner is checked even after the other fails, so that both sets of figures are printed.
+check-clock:
+	@mkdir -p $(CHECK_BUILD)
+	@if [ "$(if $(SPEF_SLOW),1)" != "$(if $(SPEF_FAST),1)" ]; then \
+	  echo "check: FAIL give SPEF_SLOW and SPEF_FAST together"; exit 1; \
+	fi
+	@set -o pipefail; status=0; \
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo "$(SPEF_SLOW)" || echo "$(SPEF_FAST)"); \
+	  echo "check: clock tree at the $$corner corner"; \
+	  FLOW_BUILD=$(FLOW_BUILD) CHECK_ODB=$(ODB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	    timeout $(CHECK_TIMEOUT) openroad -threads 4 -no_init -no_splash -exit scripts/check_clock.tcl 2>&1 \
+	    | tee $(CHECK_BUILD)/check_clock_$$corner.log; \
+	  result=$$?; \
+	  echo "check: clock tree at the $$corner corner ended with exit status $$result"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Check that nothing lies on TopMetal2
+check-topmetal2:
+	timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_topmetal2.py $(GDS)
+
+# Write the feed points for the IR drop check from the power grid
+power-sources: $(POWER_TOML)
+
+$(POWER_TOML): $(POWER_ODB) scripts/power_sources.tcl
+	POWER_ODB=$(POWER_ODB) POWER_TOML=$@ openroad -threads 4 -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Run the scan shift simulation on a netlist with stitched chains
+NETLIST ?= build/flow/final.v
+
+.PHONY: scan-shift
+
+scan-shift:
+	tests/scan/run.sh $(NETLIST)

@@ -31,7 +31,11 @@ The block's supplies are ``VDD`` and ``VSS``. Its grid ends on TopMetal1
 vertical straps, which are the block's supply pins. The top level joins them
 from TopMetal2 straps that cross them. The block's static IR drop is judged
 with supply fed only at the crossings of TopMetal2 straps on a 100 um pitch,
-and the block may use at most 3% on each rail. The top level's own drop adds
+and the block may use at most 3% on each rail. The check takes the ``VDD``
+straps at 25 um above the die's lower edge and every 100 um above that, and
+the ``VSS`` straps half a pitch higher. If the top level sets its straps
+elsewhere, the feed points in ``signoff/power.toml`` must be written again
+by ``make power-sources``. The top level's own drop adds
 to this, so the top level must budget its share from what remains of its
 total. Nothing of the block is drawn on TopMetal2. Where the top level runs
 TopMetal2 straps wider than 5 um side by side for over 50 um, they must stand

@@ -129,10 +129,14 @@ cannot carry the port's rate, so two engines are used.
 
 The staging bank fills the south-east. Rows 1 and 2 face each other across
 pin channel A, rows 3 and 4 across pin channel B, and rows 2 and 3 stand back
-to back. Each 60 um channel holds its slots' read capture registers, the
-write registers and the frame writer's read select. Read data leaves the
-channels eastwards to the frame writer in the east column. Write data enters
-from the west column and through the gap between the two columns.
+to back. Rows 1 and 2 hold the low halves of all four slots and rows 3 and 4
+the high halves, so that each half's write data and read captures stay in
+one channel. Only Metal5 crosses an SRAM, and it runs east-west, so a net
+can pass a bank row northwards only in the 30 um gap between the columns or
+at the ends of the channels. Each 60 um channel holds its half's read
+capture registers, the write registers and the frame writer's read select.
+Read data leaves the channels eastwards to the frame writer in the east
+column. Write data enters from the west column and through the gap.
 
 The four 256x32 SRAMs form a 2 x 2 block in the north-east corner, near the
 frame writer, with their pins facing a shared channel. The engines, GHASH and

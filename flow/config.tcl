@@ -1,41 +1,6 @@
 # Flow settings
 
-# Design
-set design_top brume
-set design_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set staging_macro RM_IHPSG13_1P_512x64_c2_bm_bist
-set address_macro RM_IHPSG13_1P_256x32_c2_bm_bist
-
-# Kit views
-set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set macro_lefs {}
-foreach macro $design_macros {
-  lappend macro_lefs $kit_ref/sg13g2_sram/lef/$macro.lef
-}
-
-# The SRAMs are characterized at -55 C where the cells use -40 C.
-set corner_cells {
-  slow sg13g2_stdcell_slow_1p08V_125C
-  typ  sg13g2_stdcell_typ_1p20V_25C
-  fast sg13g2_stdcell_fast_1p32V_m40C
-}
-set corner_macros {
-  slow slow_1p08V_125C
-  typ  typ_1p20V_25C
-  fast fast_1p32V_m55C
-}
-
-# Synthesis
-set dont_use_cells {
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
-  sg13g2_antennanp sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-}
-set abc_clock_ps 8333
-set abc_driver sg13g2_buf_4
-set abc_load_ff 6.0
+source flow/design.tcl
 
 # Outline
 # Die 3:2, core inset on whole sites and rows and wide enough for the kit flow's 16.5 um ring. The die height is a
@@ -56,6 +21,7 @@ set bank_east_column 60.0
 set bank_column_gap 30.0
 set bank_channel 60.0
 set bank_back_gap 2.52
+set frame_pins_north 0
 
 # Frame-address block
 set address_column_gap 40.0
@@ -94,7 +60,23 @@ set scan_chains_cfg 2
 set scan_chains_hclk 1
 set scan_chain_limit 500
 
+# Clock tree
+set balance_rounds 6
+
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The bank leaves few tracks upright, so the global router is given nearly all of them. With 0.65 on Metal2 and 0.5
+# on Metal3 it overflowed at the bank by over 10,000.
+set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+set route_rounds 30
+
+# Fill and antenna cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Trial settings
+# A trial run names a file of settings that override these, so that trials can run beside each other.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
+}

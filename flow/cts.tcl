@@ -51,6 +51,109 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# Read the clock arrival at each buffer that drives register clock pins
+# The leaf nets are short, so the arrival at the buffer's output stands for its registers.
+proc leaf_buffers {clock corner} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "name == CLK"] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set name [[$driver getInst] getName]
+    if {[dict exists $leaves $name]} continue
+    dict set leaves $name [clock_arrival [get_pins $name/[[$driver getMTerm] getName]] $corner $clock]
+  }
+  return [dict filter $leaves value ?*]
+}
+
+# Balance the leaves of core_clk
+# The tree builder balances its branches only coarsely, and the leaves in the read channels, which its wires reach
+# only around the SRAMs, arrive last. Each leaf buffer that arrives early gets a delay cell at its input. A delay
+# cell also slows the leaf buffer behind it through its slow edge, so each cell's delay is taken as the shift that
+# it gave its leaves in the round before, and a later round swaps the cells that missed.
+set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set balance_delay [dict create sg13g2_buf_1 0.2e-9 sg13g2_buf_2 0.18e-9 sg13g2_dlygate4sd1_1 0.45e-9 \
+  sg13g2_dlygate4sd2_1 0.55e-9 sg13g2_dlygate4sd3_1 0.9e-9]
+set balance_tolerance 0.03e-9
+set balance_cells_added 0
+proc closest_cell {delay} {
+  global balance_cells balance_delay
+  set best ""
+  foreach cell $balance_cells {
+    set error [expr {abs([dict get $balance_delay $cell] - $delay)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  return $best
+}
+set balance_cell_of [dict create]
+set balance_name_of [dict create]
+set previous_means [dict create]
+set previous_cell [dict create]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set means [leaf_buffers core_clk slow]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+
+  # Refit each cell's delay from the shifts of the leaves that got it in the round before
+  set shifts [dict create]
+  dict for {leaf change} $previous_cell {
+    lassign $change old_cell new_cell
+    if {![dict exists $means $leaf]} continue
+    set shift [expr {[dict get $means $leaf] - [dict get $previous_means $leaf]}]
+    set old_delay [expr {$old_cell eq "" ? 0.0 : [dict get $balance_delay $old_cell]}]
+    dict lappend shifts $new_cell [expr {$old_delay + $shift}]
+  }
+  dict for {cell delays} $shifts {
+    dict set balance_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set previous_means $means
+  set previous_cell [dict create]
+
+  # Add or swap a delay cell at each leaf that misses the target
+  set off 0
+  dict for {leaf mean} $means {
+    set lag [expr {$target - $mean}]
+    if {abs($lag) <= $balance_tolerance} continue
+    set cell_now [expr {[dict exists $balance_cell_of $leaf] ? [dict get $balance_cell_of $leaf] : ""}]
+    set delay_now [expr {$cell_now eq "" ? 0.0 : [dict get $balance_delay $cell_now]}]
+    if {$cell_now eq "" && $lag < 0} continue
+    incr off
+    set cell [closest_cell [expr {$delay_now + $lag}]]
+    if {$cell eq $cell_now} continue
+    dict set previous_cell $leaf [list $cell_now $cell]
+    dict set balance_cell_of $leaf $cell
+    if {$cell_now ne ""} {
+      replace_cell [dict get $balance_name_of $leaf] $cell
+      continue
+    }
+    set input_net [[[$block findInst $leaf] findITerm A] getNet]
+    set name balance_[incr balance_cells_added]
+    dict set balance_name_of $leaf $name
+    make_instance $name $cell
+    odb::dbNet_create $block ${name}_clock
+    [$block findNet ${name}_clock] setSigType CLOCK
+    disconnect_pin [$input_net getName] $leaf/A
+    connect_pin [$input_net getName] $name/A
+    connect_pin ${name}_clock $name/X
+    connect_pin ${name}_clock $leaf/A
+    set inst [$block findInst $name]
+    $inst setLocation {*}[[$block findInst $leaf] getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "flow: balance round %d, target %.3f ns, leaves from %.3f to %.3f ns, %d of %d off target, %d delay cells" \
+    $round [expr {$target * 1e9}] [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}] $off [dict size $means] $balance_cells_added]
+  puts "flow: delay cell delays $balance_delay"
+  if {!$off} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 # List taps on the register tree of core_clk
 proc register_taps {} {
   set taps {}

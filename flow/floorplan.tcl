@@ -75,13 +75,13 @@ proc place_at {inst x y orientation} {
 }
 
 # Place staging bank
-# Slot n is bank row n + 1 with its low half in the west column. Odd rows are mirrored so that rows 1 and 2
-# face across channel A and rows 3 and 4 across channel B.
+# Channel A, between rows 1 and 2, holds the low halves of all four slots and channel B, between rows 3 and 4, the
+# high halves, so that each half's write data and read captures stay in one channel. Over an SRAM only Metal5 is
+# free, and it runs across, so a net between the channels would have to go round the bank. Odd rows are mirrored
+# so that their pins face up into the channel.
 lassign [macro_size $staging_macro] bank_width bank_height
 set bank_east [expr {$core_x1 - $bank_east_column}]
-set bank_columns [dict create \
-  low [expr {$bank_east - 2 * $bank_width - $bank_column_gap}] \
-  high [expr {$bank_east - $bank_width}]]
+set bank_columns [list [expr {$bank_east - 2 * $bank_width - $bank_column_gap}] [expr {$bank_east - $bank_width}]]
 set row_y [list $core_y0]
 lappend row_y [expr {[lindex $row_y 0] + $bank_height + $bank_channel}]
 lappend row_y [expr {[lindex $row_y 1] + $bank_height + $bank_back_gap}]
@@ -92,7 +92,8 @@ foreach inst [macro_instances $staging_macro] {
   if {![regexp {slot\\?\[(\d)\\?\]\.(low|high)\.} [$inst getName] -> slot half]} {
     utl::error FLW 10 "staging SRAM [$inst getName] has no slot and half in its name"
   }
-  place_at $inst [dict get $bank_columns $half] [lindex $row_y $slot] [lindex $row_orientation $slot]
+  set row [expr {($half eq "high" ? 2 : 0) + $slot / 2}]
+  place_at $inst [lindex $bank_columns [expr {$slot % 2}]] [lindex $row_y $row] [lindex $row_orientation $row]
   incr staging_placed
 }
 set bank_top [expr {[lindex $row_y 3] + $bank_height}]
@@ -123,6 +124,18 @@ if {$staging_placed != 8 || $address_placed != 4} {
 
 # Cut rows around macros
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Remove rows under the keep-out
+# The keep-out is closed to cells and straps, and its rows end at the bank, so their rails would reach no strap.
+set keepout_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $keepout_height * $dbu && [$box xMax] < ($keepout_width + 10) * $dbu} {
+    odb::dbRow_destroy $row
+    incr keepout_rows
+  }
+}
+puts "flow: removed $keepout_rows rows under the keep-out"
 
 # Remove rows that cannot reach a strap of each net
 # The TopMetal1 straps alternate between VDD and VSS every half pitch, so only a row at least that long plus one
@@ -187,14 +200,19 @@ place_edge_pins west 560 1000 [concat [bus cfg_data 32] cfg_valid cfg_ready cfg_
 
 # Place frame write between the middles of the read channels
 # fw_ready loads every output register of the frame writer, so the bus is kept short with fw_ready in its middle.
-set channel_a_middle [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
-set channel_b_middle [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
+if {$frame_pins_north} {
+  set frame_pins_y0 [expr {$bank_top + 15}]
+  set frame_pins_y1 [expr {$address_y0 - 30}]
+} else {
+  set frame_pins_y0 [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
+  set frame_pins_y1 [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
+}
 set frame_pins [concat [lrange [bus fw_data 128] 0 63] [lrange [bus fw_addr 32] 0 15] fw_valid fw_ready fw_last \
   [lrange [bus fw_addr 32] 16 31] [lrange [bus fw_data 128] 64 127]]
-place_edge_pins east $channel_a_middle $channel_b_middle $frame_pins
+place_edge_pins east $frame_pins_y0 $frame_pins_y1 $frame_pins
 
 # Place zeroize above the frame-write bus
-place_edge_pins east [expr {$channel_b_middle + 20}] [expr {$channel_b_middle + 20}] zeroize_req
+place_edge_pins east [expr {$frame_pins_y1 + 20}] [expr {$frame_pins_y1 + 20}] zeroize_req
 
 # Place test pins west of AHB
 place_edge_pins north 40 320 [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]

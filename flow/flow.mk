@@ -6,7 +6,7 @@ NUM_ENGINES ?= 2
 
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
 FLOW_RTL = $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON = flow/setup.tcl flow/config.tcl
+FLOW_COMMON = flow/setup.tcl flow/config.tcl flow/design.tcl $(FLOW_TRIAL)
 FLOW_SDC = constraints/brume_func.sdc constraints/brume_shift.sdc
 FLOW_SYNTH_NETLIST = $(FLOW_BUILD)/synth/brume.v
 FLOW_FLOORPLAN_ODB = $(FLOW_BUILD)/floorplan.odb
@@ -15,7 +15,8 @@ FLOW_PDN_ODB = $(FLOW_BUILD)/pdn.odb
 FLOW_PLACED_ODB = $(FLOW_BUILD)/place.odb
 FLOW_PLACE_REPORT = $(FLOW_BUILD)/reports/place.txt
 FLOW_PLACE_PICTURE = $(FLOW_BUILD)/reports/place.png
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST)
+FLOW_TRIAL ?=
+FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST)
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-report check-floorplan \
 	flow-cell-count flow-clean flow-always
@@ -47,7 +48,7 @@ flow-report: $(FLOW_PLACE_REPORT) $(FLOW_PLACE_PICTURE)
 
 # Synthesis
 $(FLOW_BUILD)/synth.inputs: flow-always
-	$(call flow_inputs,$(FLOW_RTL) flow/synth.tcl flow/abc_area.script flow/config.tcl,NUM_ENGINES=$(NUM_ENGINES))
+	$(call flow_inputs,$(FLOW_RTL) flow/synth.tcl flow/abc_area.script flow/design.tcl,NUM_ENGINES=$(NUM_ENGINES))
 
 $(FLOW_SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,yosys -q -l $(FLOW_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
@@ -146,3 +147,46 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_CTS_ODB) flow-always
 
 $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.inputs
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/route_global.tcl)
+
+# Detailed route, final views and stream
+FLOW_ROUTE_ODB = $(FLOW_BUILD)/route.odb
+FLOW_FINAL_ODB = $(FLOW_BUILD)/final.odb
+FLOW_FINAL_GDS = $(FLOW_BUILD)/final.gds
+FLOW_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_LEFS = $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(FLOW_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/sg13g2_sram/lef/$(macro).lef)
+FLOW_GDS_CELLS = $(FLOW_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(FLOW_MACROS),$(FLOW_KIT)/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: flow-route flow-final flow-gds
+
+flow-route: $(FLOW_ROUTE_ODB)
+flow-final: $(FLOW_FINAL_ODB)
+flow-gds: $(FLOW_FINAL_GDS)
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_GRT_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs
+	$(call flow_run,route,$(FLOW_OPENROAD) flow/route_detail.tcl)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_ROUTE_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC))
+
+$(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs
+	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
+
+# Stream the GDS from the final DEF with the kit's cell and SRAM layouts
+# The technology file is written with absolute LEF paths, since KLayout reads relative ones from the DEF's folder.
+$(FLOW_BUILD)/gds.inputs: $(FLOW_FINAL_ODB) flow-always
+	$(call flow_inputs,$(FLOW_BUILD)/final.def $(FLOW_PLATFORM)/sg13g2.lyt)
+
+$(FLOW_FINAL_GDS): $(FLOW_BUILD)/gds.inputs
+	$(call flow_run,gds_tech,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(abspath $(FLOW_BUILD))/klayout.lyt \
+	  --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_BUILD)) --map-files $(FLOW_PLATFORM)/sg13g2.map)
+	$(call flow_run,gds,klayout -zz -rd design_name=brume -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(abspath $(FLOW_BUILD))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)

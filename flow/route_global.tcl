@@ -33,23 +33,53 @@ foreach net [$block getNets] {
 puts "flow: took the spacing rule off $ruled_nets clock nets"
 
 # Route globally
-# Overflow is allowed so that a congested run still writes its figures and database, and five rip-up rounds
-# give them in minutes.
-set route_rounds 5
+# Overflow is allowed so that a congested run still writes its figures and database.
+pin_access
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $route_rounds -verbose \
   -congestion_report_file $build/reports/grt_congestion.rpt
 set route_log [utl::teeStringEnd]
 set rows 0
+set overflow ""
 foreach line [split $route_log "\n"] {
   if {[regexp {^(Metal\d|Total)\s+\d+\s+\d+} $line] || [regexp {overflow} $line]} {
     puts $summary "route: $line"
     incr rows
   }
+  regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
 }
-if {!$rows} {
+if {!$rows || $overflow eq ""} {
   utl::error FLW 60 "global route printed no usage table"
 }
+note $summary "global route overflow: $overflow"
+
+# Repair with route parasitics
+# Only a route that fits is worth repairing. Hold is repaired with the test pins free, as in the tree stage.
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -verbose
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  read_constraints func
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+
+  # Repair antennas
+  repair_antennas -ratio_margin 30 -iterations 5
+  check_placement -verbose
+  check_antennas -report_file $build/reports/grt_antennas.txt
+}
+set overflow_file [open $build/reports/grt_overflow.txt w]
+puts $overflow_file $overflow
+close $overflow_file
 
 # Report slack with route parasitics
 estimate_parasitics -global_routing

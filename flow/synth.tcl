@@ -1,7 +1,7 @@
 # Brume-CFG synthesis
 
 yosys -import
-source flow/config.tcl
+source flow/design.tcl
 
 set build $::env(FLOW_BUILD)/synth
 set engines $::env(NUM_ENGINES)

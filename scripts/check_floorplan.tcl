@@ -319,6 +319,7 @@ if {[dict keys $supply_pin_layers] ne "TopMetal1"} {
 
 # Staging bank
 # Rows 1 and 3 are mirrored so that their pins, on the master's lower edge, face up into channels A and B.
+# Channel A serves the low halves of all slots and channel B the high halves.
 proc boxes_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -346,6 +347,10 @@ if {[llength $bank] != 8} {
       set want [lindex {MX R0 MX R0} $row]
       if {$orient ne $want} {
         lappend problems "$name in row [expr {$row + 1}] is $orient, planned $want"
+      }
+      set want_half [expr {$row < 2 ? "low" : "high"}]
+      if {![string match "*.$want_half.*" $name]} {
+        lappend problems "$name in row [expr {$row + 1}], planned for the $want_half halves"
       }
       if {$status ne "FIRM"} {
         lappend problems "$name is $status"

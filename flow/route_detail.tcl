@@ -1,0 +1,45 @@
+# Brume-CFG detailed route
+
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage grt
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# Stop on global route overflow
+# The router's guides are only worth following once global route fits.
+set overflow_file [open $build/reports/grt_overflow.txt]
+set overflow [string trim [read $overflow_file]]
+close $overflow_file
+if {![string is integer -strict $overflow] || $overflow > 0} {
+  utl::error FLW 70 "global route has $overflow overflow; detailed route is not started"
+}
+
+# Fill empty sites
+# Plain fill cells only, since the decap cells break Metal1 spacing (M1.b). They go in before routing, so that the
+# router sees their rails.
+filler_placement $fill_cells
+check_placement -verbose
+
+# Route
+detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+set markers [detailed_route_num_drvs]
+puts "flow: detailed route left $markers violations"
+
+# Repair antennas left by the route
+# Diodes go in beside the gates, and only the nets they touch are routed again.
+set antenna_nets [check_antennas]
+puts "flow: $antenna_nets nets break the antenna rules after routing"
+if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
+  repair_antennas -ratio_margin 30
+  detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1
+  puts "flow: detailed route left [detailed_route_num_drvs] violations after antenna repair"
+}
+
+# Check supplies and save
+global_connect
+check_supply_pins
+save_stage route
