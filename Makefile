@@ -14,9 +14,9 @@ include flow/flow.mk
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
-# Run the bench with mutants, as CI does
+# Run the bench with coverage and mutants, as CI does
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Run the early constraint and tap checks on the placed database
 early: flow-place

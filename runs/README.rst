@@ -22,10 +22,14 @@ place_output_gate           placement   -0.014    -0.300    -0.513     10,626   
 check_floorplan_bad_input   check       -         -         -          -         -    -
 cts_sram_advance            clock tree  +0.144    0.000     -0.064     -         -    975,157
 grt_first_route             global rt.  -0.269    -4.073    -0.088     13,750    -    975,157
+bank_floorplan (9 trials)   placement   -         -         -          1,764 *   -    -
+halves_tree_route, place    placement   -0.147    -1.511    -0.513     1,459     -    907,677
+halves_tree_route, route    global rt.  -2.413    -35.575   -0.640     3,931 **  -    n/a
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
-loaded. Their WNS and TNS are setup at the slow corner, and their hold is
+loaded. The row of bank_floorplan gives the best of its trials (*), and
+the global route of halves_tree_route ran 30 rounds (**). Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan

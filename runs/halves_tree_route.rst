@@ -1,0 +1,64 @@
+Halves by channel: placement, clock tree and global route
+=========================================================
+
+The flow ran from synthesis to global route on commit d3034ad, with the
+floorplan chosen in bank_floorplan.rst (low halves in channel A, high
+halves in channel B, global-route adjustments 0.1, 0.1, 0 and 0)::
+
+    make FLOW_THREADS=8 flow-grt
+
+Placement took 251 s, the clock tree stage 273 s and the global route, with
+30 rip-up rounds, about 20 minutes.
+
+Results
+-------
+
+=====================================  ================  ================
+Figure                                 Slow              Fast
+=====================================  ================  ================
+Placed cells, utilization              66,054, 61.1%     -
+Placement estimate of overflow         1,459             -
+core_clk insertion delay, mean         2.610 ns          1.280 ns
+core_clk register skew                 0.648 ns          0.367 ns
+SRAM clock advance                     0.487-0.878 ns    -0.012-0.401 ns
+cfg_clk, hclk skew                     29 ps, 31 ps      25 ps, 32 ps
+Global route overflow                  3,931             -
+Setup WNS at global route              -2.413 ns         +0.312 ns
+Hold WNS at global route               -0.486 ns         -0.640 ns
+=====================================  ================  ================
+
+Utilization is the placed cell area over the free area. The stage's own
+session loads both corners. The global route ended with
+slew faults at 250 pins and capacitance faults at 79.
+
+Clock tree
+----------
+
+The stage built the trees, then tried to balance the leaves of core_clk
+with a delay cell in front of each early leaf buffer. Six rounds left 274
+of 737 leaves more than 30 ps off the target and widened their spread from
+0.58 to 0.64 ns::
+
+    flow: balance round 1, target 2.602 ns, leaves from 2.021 to 2.602 ns, 720 of 737 off target, 720 delay cells
+    flow: balance round 6, target 2.602 ns, leaves from 2.418 to 3.054 ns, 274 of 737 off target, 737 delay cells
+
+A delay cell's slow output edge also slows the leaf buffer behind it, and
+by a different amount at each leaf, so a delay fitted over all leaves
+overshoots some and falls short at others. The balancing does not help as
+written, and the register skew stays four times the 150 ps target. One
+SRAM clock arrives 12 ps after the registers' mean at the fast corner. The
+SRAM inputs still met hold at slow (+0.138 ns) and missed by 15 ps at fast.
+
+Global route
+------------
+
+Thirty rounds ended at 3,931, worse than the five-round estimate at
+placement. Nearly all of it lies over the west column of the bank and its
+channels (x from 400 to 1,300 um), in gcells of no capacity over the SRAMs:
+nets that cross a bank row northwards, and nets that cross the SRAMs
+eastwards where Metal5 is full. The east half of the bank is clear. The
+stage repairs timing and antennas only on a route without overflow, so
+neither ran.
+
+Detailed routing was not started, since the route does not fit and setup
+misses by 2.4 ns.
