@@ -21,7 +21,6 @@ set bank_east_column 60.0
 set bank_column_gap 30.0
 set bank_channel 60.0
 set bank_back_gap 2.52
-set frame_pins_north 0
 
 # Frame-address block
 set address_column_gap 40.0
@@ -59,9 +58,6 @@ set scan_chains_core 13
 set scan_chains_cfg 2
 set scan_chains_hclk 1
 set scan_chain_limit 500
-
-# Clock tree
-set balance_rounds 6
 
 # Routing
 set signal_layer_min Metal2

@@ -125,18 +125,6 @@ if {$staging_placed != 8 || $address_placed != 4} {
 # Cut rows around macros
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Remove rows under the keep-out
-# The keep-out is closed to cells and straps, and its rows end at the bank, so their rails would reach no strap.
-set keepout_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $keepout_height * $dbu && [$box xMax] < ($keepout_width + 10) * $dbu} {
-    odb::dbRow_destroy $row
-    incr keepout_rows
-  }
-}
-puts "flow: removed $keepout_rows rows under the keep-out"
-
 # Remove rows that cannot reach a strap of each net
 # The TopMetal1 straps alternate between VDD and VSS every half pitch, so only a row at least that long plus one
 # strap width is sure to cross one of each. pdngen stops on a shorter row (PDN-0179), which closes both column
@@ -200,13 +188,8 @@ place_edge_pins west 560 1000 [concat [bus cfg_data 32] cfg_valid cfg_ready cfg_
 
 # Place frame write between the middles of the read channels
 # fw_ready loads every output register of the frame writer, so the bus is kept short with fw_ready in its middle.
-if {$frame_pins_north} {
-  set frame_pins_y0 [expr {$bank_top + 15}]
-  set frame_pins_y1 [expr {$address_y0 - 30}]
-} else {
-  set frame_pins_y0 [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
-  set frame_pins_y1 [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
-}
+set frame_pins_y0 [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
+set frame_pins_y1 [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
 set frame_pins [concat [lrange [bus fw_data 128] 0 63] [lrange [bus fw_addr 32] 0 15] fw_valid fw_ready fw_last \
   [lrange [bus fw_addr 32] 16 31] [lrange [bus fw_data 128] 64 127]]
 place_edge_pins east $frame_pins_y0 $frame_pins_y1 $frame_pins
