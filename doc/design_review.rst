@@ -65,9 +65,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The first core edge in test mode clears every secret before the core
        chains can shift. A scan lock on no chain keeps the port closed until
        ``core_rst_n``. Functional outputs are held inactive in test mode.
-     - ``scan`` offers a segment after scan. The scan shift simulation of the
-       netlist, which is to read the first unload after entry, is not built
-       yet.
+     - ``scan`` offers a segment after scan. The scan shift simulation
+       (``make scan-shift``) reads the first unload after entry on the
+       netlist of the global-route database and finds no key bit
+       (runs/halves_tree_route.rst). It has not run on a routed netlist.
    * - With ``hresetn`` released through a synchronizer, an AHB write in the
        first cycle after reset is lost while ``hreadyout`` is already 1.
      - serious
@@ -82,7 +83,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        north band is 460 um tall. Region densities are measured at
        placement.
      - Trial placement records the density by region, the congestion map and
-       the layout picture in runs/.
+       the layout picture in runs/. The bank's channels decide the global
+       route (runs/bank_floorplan.rst), which does not fit yet.
    * - SRAM input hold at the slow corner is 1.0 ns on ``A_DIN`` against a
        launching flop's 0.38 ns, which needs hundreds of delay cells with a
        small clock advance.
@@ -90,7 +92,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The SRAM clock pins are taken about 0.8 ns early at the slow corner,
        and ``A_BM`` is tied high.
      - Hold at the slow and fast corners on every SRAM input after the clock
-       tree, and the advance measured by the project's clock script.
+       tree, and the advance measured by the project's clock script
+       (``make check-clock``). At global route the SRAM inputs hold +0.138 ns
+       at slow and miss by 15 ps at fast (runs/halves_tree_route.rst).
    * - Choosing the engine count nearest a cell target can select one engine,
        which halves the throughput.
      - minor
@@ -120,8 +124,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Scan entry also clears the keystream buffer and every plaintext and
        ciphertext register. While ``test_mode`` is 1 the SRAMs are not read
        and their captured data is forced to 0.
-     - The scan shift simulation of the netlist (not built yet). ``scan``
-       checks that ``fw_valid`` stays 0 in test mode and under the lock.
+     - The scan shift simulation of the netlist finds no key, round key, H
+       or plaintext word in the first unload. ``scan`` checks that
+       ``fw_valid`` stays 0 in test mode and under the lock.
    * - ``scan_en`` raised alone, with ``test_mode`` low, shifts the live key
        to ``scan_out``.
      - serious

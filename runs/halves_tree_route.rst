@@ -62,3 +62,40 @@ neither ran.
 
 Detailed routing was not started, since the route does not fit and setup
 misses by 2.4 ns.
+
+Trials after the tree
+---------------------
+
+Three more floorplans were taken to global route, each with ten rip-up
+rounds and without the leaf balancing, from the same netlist:
+
+=========================================  ================  ========
+Trial                                      Setting           Overflow
+=========================================  ================  ========
+Halves, leaf balancing, 30 rounds (above)  as above          3,931
+Wider west corridor                        gap 50, east 20   4,851
+No east column                             frame pins north  7,420
+Plaintext register west of the bank        fixed in place    4,044
+=========================================  ================  ========
+
+In the last trial the 128 plaintext registers were held on a grid beside
+each channel's west mouth during global placement, so that the ciphertext
+and keystream would not cross the bank. A region fence made the global
+placer diverge (``[ERROR GPL-0305] RePlAce diverged during gradient descent
+calculation``), hence the fixed places. None of the three fits better, so
+none is kept.
+
+Own checks on this database
+---------------------------
+
+``make check-clock ODB=build/flow/grt.odb`` read global-route parasitics
+and failed at both corners::
+
+    check: FAIL slow: core_clk register skew 1.230 ns, over the specification's 0.150 ns
+    check: FAIL fast: core_clk register skew 0.886 ns, over the specification's 0.150 ns
+
+The detours of the clock nets round the congestion add to the 0.648 ns
+that the tree stage measured with placement parasitics. The scan shift
+simulation passed on a netlist written from the same database::
+
+    scan-shift: PASS 16 chains flushed, 2432 flops of key material and its consumers unloaded 0, no key, round key, H or plaintext word in 5383 unloaded bits of build/scan/grt_d3034ad.v
