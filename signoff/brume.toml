@@ -1,5 +1,5 @@
 # Brume-CFG base revision
-include = ["signoff/brume.limits.toml", "signoff/coverage.toml", "signoff/power.toml"]
+include = ["signoff/brume.limits.toml", "signoff/coverage.toml", "signoff/logic.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
