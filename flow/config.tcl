@@ -65,7 +65,7 @@ set signal_layer_max Metal5
 # The bank leaves few tracks upright, so the global router is given nearly all of them. With 0.65 on Metal2 and 0.5
 # on Metal3 it overflowed at the bank by over 10,000.
 set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
-set route_rounds 30
+set route_rounds 10
 
 # Fill and antenna cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

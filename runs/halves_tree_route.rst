@@ -73,6 +73,7 @@ rounds and without the leaf balancing, from the same netlist:
 Trial                                      Setting           Overflow
 =========================================  ================  ========
 Halves, leaf balancing, 30 rounds (above)  as above          3,931
+Halves, no balancing, 10 rounds            as committed      1,719
 Wider west corridor                        gap 50, east 20   4,851
 No east column                             frame pins north  7,420
 Plaintext register west of the bank        fixed in place    4,044
@@ -84,6 +85,25 @@ and keystream would not cross the bank. A region fence made the global
 placer diverge (``[ERROR GPL-0305] RePlAce diverged during gradient descent
 calculation``), hence the fixed places. None of the three fits better, so
 none is kept.
+
+The row "as committed" is the flow of commit 7502ded with ten rounds. It
+was run twice, with Metal5 strap settings over the SRAMs that pdngen did
+not take up (the same straps were drawn), and both runs gave 1,719. Its
+figures:
+
+========================================  ================  ================
+Figure                                    Slow              Fast
+========================================  ================  ================
+core_clk register skew                    0.637 ns          0.456 ns
+SRAM clock advance                        0.629-0.944 ns    0.171-0.465 ns
+Setup WNS at global route                 -1.552 ns         +0.316 ns
+Hold WNS at global route                  -0.471 ns         -0.524 ns
+Worst SRAM input hold                     +0.127 ns         -0.018 ns
+========================================  ================  ================
+
+With the overflow still over 1,700 and setup 1.55 ns short, detailed
+routing was not started. The flow now asks for ten rounds, since thirty
+ended worse each time they were tried.
 
 Own checks on this database
 ---------------------------
