@@ -102,8 +102,9 @@ Worst SRAM input hold                     +0.127 ns         -0.018 ns
 ========================================  ================  ================
 
 With the overflow still over 1,700 and setup 1.55 ns short, detailed
-routing was not started. The flow now asks for ten rounds, since thirty
-ended worse each time they were tried.
+routing was not started. The flow now asks for ten rounds: thirty ended
+worse each time they were tried, and five from the same tree ended at
+2,384.
 
 Own checks on this database
 ---------------------------
