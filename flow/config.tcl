@@ -62,9 +62,9 @@ set scan_chain_limit 500
 # Routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-# The bank leaves few tracks upright, so the global router is given nearly all of them. With 0.65 on Metal2 and 0.5
-# on Metal3 it overflowed at the bank by over 10,000.
-set route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# The bank leaves few tracks upright, so the global router is given all of them. With 0.65 on Metal2 and 0.5 on
+# Metal3 it overflowed at the bank by over 10,000, and with 0.1 on both by 1,719.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set route_rounds 10
 
 # Fill and antenna cells

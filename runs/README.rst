@@ -26,6 +26,7 @@ bank_floorplan (9 trials)   placement   -         -         -          1,764 *  
 halves_tree_route, place    placement   -0.147    -1.511    -0.513     1,459     -    907,677
 halves_tree_route, route    global rt.  -2.413    -35.575   -0.640     3,931 **  -    n/a
 halves_tree_route, 10 rds   global rt.  -1.552    -12.508   -0.524     1,719     -    n/a
+halves_tree_route, adj. 0   global rt.  -2.036    -12.697   -0.349     810       -    n/a
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
 Clock tree and global route rows have propagated clocks and both corners

@@ -106,6 +106,38 @@ routing was not started. The flow now asks for ten rounds: thirty ended
 worse each time they were tried, and five from the same tree ended at
 2,384.
 
+Adjustments and gap
+-------------------
+
+Four more runs of the same flow, with ten rounds and no balancing, changed
+the global-route adjustments and the bank's gaps:
+
+==========================================  ========  ==============  ==============
+Trial                                       Overflow  Setup WNS slow  Hold WNS fast
+==========================================  ========  ==============  ==============
+Adjustments 0.1, 0.1, 0, 0 (above)          1,719     -1.552 ns       -0.524 ns
+All adjustments 0                           810       -2.036 ns       -0.349 ns
+All 0, gap 45 um, corridor 15 um narrower   1,301     -3.169 ns       -0.402 ns
+All 0, gap 50 um, east column 40 um         1,440     -3.856 ns       -0.819 ns
+Adjustments 0.1, channels 75, gap 50 um     2,353     -               -
+==========================================  ========  ==============  ==============
+
+With every track given to the router, the overflow fell to 810, and the
+flow now uses that setting. What remains lies in channel B where it meets
+the column gap (x from 1,100 to 1,300 um) and west of it, and most of it is
+horizontal in gcells that have capacity. A wider gap made it worse each
+time, so the gap stays at 30 um. In that run the SRAM inputs held hold at
+both corners (+0.181 ns at slow, +0.004 ns at fast), with 115 slew and 26
+capacitance faults.
+
+The grid's via stacks from the rails to the TopMetal1 straps leave 2,465
+Metal5 landing pads on each net across the core, and halving the Metal5
+straps over the SRAMs or narrowing them to 1 um left the overflow at 1,719
+to the unit. So the straps over the SRAMs do not bind, and the via stacks
+over the rows are the grid's part of the routing cost. Metal5 straps over
+the rows, which pdngen could not build at first (PDN-0179), are the next
+trial.
+
 Own checks on this database
 ---------------------------
 
