@@ -138,6 +138,11 @@ over the rows are the grid's part of the routing cost. Metal5 straps over
 the rows, which pdngen could not build at first (PDN-0179), are the next
 trial.
 
+A last run from the same tree as "All adjustments 0" also opened Metal1 to
+signals, at half its tracks, and ended at 537. Metal1 carries the cells'
+pins and rails, so the detailed router's pin access would have to be seen
+before the flow takes it up, and it does not.
+
 Own checks on this database
 ---------------------------
 
