@@ -78,7 +78,8 @@ proc place_at {inst x y orientation} {
 # Channel A, between rows 1 and 2, holds the low halves of all four slots and channel B, between rows 3 and 4, the
 # high halves, so that each half's write data and read captures stay in one channel. Over an SRAM only Metal5 is
 # free, and it runs across, so a net between the channels would have to go round the bank. Odd rows are mirrored
-# so that their pins face up into the channel.
+# so that their pins face up into the channel. The two slots of a read pair (0 and 1, 2 and 3) share a column and
+# face each other, so that each bit's capture mux stands between two pins at the same x.
 lassign [macro_size $staging_macro] bank_width bank_height
 set bank_east [expr {$core_x1 - $bank_east_column}]
 set bank_columns [list [expr {$bank_east - 2 * $bank_width - $bank_column_gap}] [expr {$bank_east - $bank_width}]]
@@ -92,8 +93,8 @@ foreach inst [macro_instances $staging_macro] {
   if {![regexp {slot\\?\[(\d)\\?\]\.(low|high)\.} [$inst getName] -> slot half]} {
     utl::error FLW 10 "staging SRAM [$inst getName] has no slot and half in its name"
   }
-  set row [expr {($half eq "high" ? 2 : 0) + $slot / 2}]
-  place_at $inst [lindex $bank_columns [expr {$slot % 2}]] [lindex $row_y $row] [lindex $row_orientation $row]
+  set row [expr {($half eq "high" ? 2 : 0) + $slot % 2}]
+  place_at $inst [lindex $bank_columns [expr {$slot / 2}]] [lindex $row_y $row] [lindex $row_orientation $row]
   incr staging_placed
 }
 set bank_top [expr {[lindex $row_y 3] + $bank_height}]

@@ -2049,6 +2049,13 @@ module brume_tb;
       Bench::fail("cfg_ready changed with cfg_valid");
   end
 
+  // Check that cfg_ready is low where the core reset clears the scan lock
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (checks_enabled && scan_lock_model && cfg_ready)
+      Bench::fail("cfg_ready is high where the scan lock clears");
+  end
+
   // Check the port's ready and take words
   always @(posedge cfg_clk) begin
     if (checks_enabled) begin
@@ -2175,6 +2182,9 @@ module brume_tb;
     end
 
     // Track the scan lock
+    // The timing bound on the lock's gate into cfg_ready rests on the pin being low wherever the lock changes.
+    if (checks_enabled && test_mode && !scan_lock_model && cfg_ready)
+      Bench::fail("cfg_ready is high where the scan lock sets");
     if (test_mode)
       scan_lock_model = 1'b1;
     else if (!core_rst_n)
