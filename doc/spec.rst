@@ -131,7 +131,9 @@ The staging bank fills the south-east. Rows 1 and 2 face each other across
 pin channel A, rows 3 and 4 across pin channel B, and rows 2 and 3 stand back
 to back. Rows 1 and 2 hold the low halves of all four slots and rows 3 and 4
 the high halves, so that each half's write data and read captures stay in
-one channel. Only Metal5 crosses an SRAM, and it runs east-west, so a net
+one channel. The two slots of a read pair (0 and 1, 2 and 3) share a column
+and face each other, so that each bit's capture mux stands between two pins
+at the same x and only the captured word runs along the channel. Only Metal5 crosses an SRAM, and it runs east-west, so a net
 can pass a bank row northwards only in the 30 um gap between the columns or
 at the ends of the channels. Each 60 um channel holds its half's read
 capture registers, the write registers and the frame writer's read select.

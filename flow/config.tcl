@@ -60,12 +60,14 @@ set scan_chains_hclk 1
 set scan_chain_limit 500
 
 # Routing
-set signal_layer_min Metal2
+# Metal1 is opened to signals at half its tracks. With Metal2 to Metal5 alone, every track given and twenty rounds,
+# the route still ended at 25 overflow at the west mouth of channel B.
+set signal_layer_min Metal1
 set signal_layer_max Metal5
-# The bank leaves few tracks upright, so the global router is given all of them. With 0.65 on Metal2 and 0.5 on
-# Metal3 it overflowed at the bank by over 10,000, and with 0.1 on both by 1,719.
-set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-set route_rounds 10
+# The bank leaves few tracks upright, so the global router is given all of them above Metal1. With 0.65 on Metal2
+# and 0.5 on Metal3 it overflowed at the bank by over 10,000, and with 0.1 on both by 1,719.
+set route_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_rounds 20
 
 # Fill and antenna cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

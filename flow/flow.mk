@@ -1,7 +1,7 @@
 # Brume-CFG physical flow
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 7
 NUM_ENGINES ?= 2
 
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit

@@ -23,8 +23,7 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # Route
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-  -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
 set markers [detailed_route_num_drvs]
 puts "flow: detailed route left $markers violations"
 
@@ -34,8 +33,7 @@ set antenna_nets [check_antennas]
 puts "flow: $antenna_nets nets break the antenna rules after routing"
 if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   repair_antennas -ratio_margin 30
-  detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-    -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1
   puts "flow: detailed route left [detailed_route_num_drvs] violations after antenna repair"
 }
 
