@@ -22,6 +22,7 @@ FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_E
 	flow-cell-count flow-clean flow-always
 
 # Record the content of a stage's inputs; the record changes, and the stage reruns, only when a hash does
+# The thread count is among a stage's settings, since placement and routing repeat exactly only at one count.
 define flow_inputs
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.new
@@ -55,28 +56,28 @@ $(FLOW_SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 
 # Floorplan, macros and pins
 $(FLOW_BUILD)/floorplan.inputs: $(FLOW_SYNTH_NETLIST) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.inputs
 	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
 
 # Scan flops
 $(FLOW_BUILD)/scan.inputs: $(FLOW_FLOORPLAN_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_SCAN_ODB): $(FLOW_BUILD)/scan.inputs
 	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)
 
 # Power grid
 $(FLOW_BUILD)/pdn.inputs: $(FLOW_SCAN_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_PDN_ODB): $(FLOW_BUILD)/pdn.inputs
 	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
 # Placement and scan chains
 $(FLOW_BUILD)/place.inputs: $(FLOW_PDN_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.inputs
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
@@ -123,7 +124,7 @@ flow-grt: $(FLOW_GRT_ODB)
 
 # Clock trees and repair at both corners
 $(FLOW_BUILD)/cts.inputs: $(FLOW_PLACED_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_CTS_ODB): $(FLOW_BUILD)/cts.inputs
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
@@ -143,7 +144,7 @@ $(FLOW_CTS_PICTURE): $(FLOW_BUILD)/cts_picture.inputs
 
 # Global route
 $(FLOW_BUILD)/grt.inputs: $(FLOW_CTS_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.inputs
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/route_global.tcl)
@@ -167,13 +168,13 @@ flow-final: $(FLOW_FINAL_ODB)
 flow-gds: $(FLOW_FINAL_GDS)
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_GRT_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route_detail.tcl)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_ROUTE_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs
 	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
