@@ -97,17 +97,19 @@ comparison.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle. Its size follows from the first synthesis of the
-whole RTL and from the final revision's starting utilization of 54%, with
-about 8% more logic than the base.
+The die is a 3:2 rectangle. Its size follows from the synthesized area of
+the base RTL at its freeze and from the final revision's starting
+utilization of 54%, with about 8% more logic than the base. The outline is
+fixed at the base RTL freeze and the final revision keeps it.
 
 ========================  ======================  =================================
 Item                      Size                    Derivation
 ========================  ======================  =================================
-Base synthesized area     740,400 um2             first synthesis, two engines,
+Base synthesized area     737,470 um2             base RTL at its freeze, two
+                                                  engines, 54,535 cells,
                                                   synthesis buffers left out
-Final estimate            799,600 um2             8% more than the base
-Free area needed          1.481 mm2               final estimate over 54%
+Final estimate            796,468 um2             8% more than the base
+Free area needed          1.475 mm2               final estimate over 54%
 512x64 SRAM               784.48 x 191.34 um      kit macro, eight of them
 256x32 SRAM               416.64 x 118.78 um      kit macro, four of them
 Die                       2,177.28 x 1,451.52 um  smallest 3:2 die on whole rows
@@ -120,12 +122,12 @@ Free area                 1.486 mm2               core less 1.399 mm2 of SRAMs
                                                   and 0.144 mm2 of keep-out
 ========================  ======================  =================================
 
-Utilization is the synthesized standard-cell area over the free area. The
-base starts at 49.8% and the final revision at about 53.8%. The first
-synthesis gave 54,788 cells less buffers and ties with two engines, against
-a planned 30,500, so the planned size was corrected to that figure and the
-outline was derived from it. One engine would give 38,729 cells, but it
-cannot carry the port's rate, so two engines are used.
+Utilization is the synthesized standard-cell area over the free area
+(1,486,463 um2, as the placement report measures it). The base starts at
+49.6% and the final revision at about 53.6%. The next smaller 3:2 die on the
+same grid (2,086.56 x 1,391.04 um) leaves about 1.23 mm2 of free area, too
+little for the final estimate. One engine would give about 38,700 cells,
+but it cannot carry the port's rate, so two engines are used.
 
 The staging bank fills the south-east. Rows 1 and 2 face each other across
 pin channel A, rows 3 and 4 across pin channel B, and rows 2 and 3 stand back

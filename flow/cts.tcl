@@ -192,6 +192,36 @@ foreach inst $srams {
 # The SDC still holds the test pins here, so that no scan or test path is repaired for setup.
 repair_timing -setup -verbose
 
+# Buffer long clock gate enables
+# A gate is clocked about 1.5 ns ahead of its registers, and the tree builder moves it among them, so its enable net
+# can cross the bank. The frame writer's output gate sat in channel B, 300 um across the bank from an o21ai_1 that
+# drove the detour alone, and missed its gating check by 0.71 ns at global route, where the placement estimate here
+# had seen no miss. A strong buffer beside the driver of every enable longer than 100 um takes the wire. The cells
+# and pins are edited through the timer, since insert_buffer stops with signal 8 in this session.
+set enable_buffers 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set gate_name [$gate_inst getName]
+  set net [[[$gate_inst findITerm GATE] getNet] getName]
+  set driver [[net_driver [$block findNet $net]] getInst]
+  lassign [$driver getLocation] x y
+  lassign [$gate_inst getLocation] gate_x gate_y
+  set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+  if {$distance <= 100} continue
+  set buffer gate_enable_buffer_$enable_buffers
+  make_instance $buffer sg13g2_buf_8
+  odb::dbNet_create $block ${buffer}_net
+  disconnect_pin $net $gate_name/GATE
+  connect_pin $net $buffer/A
+  connect_pin ${buffer}_net $buffer/X
+  connect_pin ${buffer}_net $gate_name/GATE
+  set instance [$block findInst $buffer]
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  puts [format "flow: buffered the enable of %s beside %s, %.0f um away" $gate_name [$driver getName] $distance]
+  incr enable_buffers
+}
+
 # Repair hold with the test pins free
 # The pins are freed as in placement, so that the scan chain paths get hold repair too.
 unset_case_analysis [get_ports test_mode]

@@ -2,6 +2,8 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 7
+# Detailed routing runs on its own count, the most cores that the machine can give one run.
+FLOW_ROUTE_THREADS ?= 14
 NUM_ENGINES ?= 2
 
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
@@ -168,16 +170,29 @@ flow-final: $(FLOW_FINAL_ODB)
 flow-gds: $(FLOW_FINAL_GDS)
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_GRT_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
 
 $(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs
-	$(call flow_run,route,$(FLOW_OPENROAD) flow/route_detail.tcl)
+	$(call flow_run,route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/route_detail.tcl)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_ROUTE_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs
 	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
+
+# Routed layout picture
+FLOW_FINAL_PICTURE = $(FLOW_BUILD)/reports/final.png
+
+.PHONY: flow-final-picture
+
+flow-final-picture: $(FLOW_FINAL_PICTURE)
+
+$(FLOW_BUILD)/final_picture.inputs: $(FLOW_FINAL_ODB) flow-always
+	$(call flow_inputs,$(FLOW_BUILD)/final.def flow/picture.py)
+
+$(FLOW_FINAL_PICTURE): $(FLOW_BUILD)/final_picture.inputs
+	$(call flow_run,final_picture,klayout -zz -r flow/picture.py -rd build=$(FLOW_BUILD) -rd stage=final)
 
 # Stream the GDS from the final DEF with the kit's cell and SRAM layouts
 # The technology file is written with absolute LEF paths, since KLayout reads relative ones from the DEF's folder.

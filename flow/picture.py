@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 import os
 import sys
@@ -6,9 +6,13 @@ import sys
 import pya
 
 build = globals().get("build", "build/flow")
+stage = globals().get("stage", "place")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-def_path = os.path.join(build, "reports", "place.def")
-png_path = os.path.join(build, "reports", "place.png")
+if stage == "place":
+    def_path = os.path.join(build, "reports", "place.def")
+else:
+    def_path = os.path.join(build, f"{stage}.def")
+png_path = os.path.join(build, "reports", f"{stage}.png")
 if not os.path.exists(def_path):
     sys.exit(f"picture: {def_path} is missing")
 
@@ -28,9 +32,11 @@ view = pya.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
 
-# Show cell outlines, macros, straps and pins only
+# Show cell outlines, macros, straps and pins, and the signal wires of a routed stage
 layout = view.cellview(0).layout()
 shown = ("OUTLINE", "TopMetal1", "Metal5", "PIN")
+if stage != "place":
+    shown = shown + ("Metal2", "Metal3", "Metal4")
 for layer in view.each_layer():
     name = layout.get_info(layer.layer_index()).name or ""
     layer.visible = name.startswith(shown) or "PIN" in name

@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 load_stage cts {slow fast}
 set block [ord::get_db_block]
 file mkdir $build/reports
+file delete -force $build/reports/grt_congestion.rpt $build/reports/grt_congestion_design.rpt \
+  $build/reports/grt_congestion_timing.rpt
 set summary [open $build/reports/grt.txt w]
 
 # Report to the summary and the log
@@ -15,7 +17,7 @@ proc note {channel text} {
 }
 
 # Reserve routing resources
-# Metal2 is kept the emptiest, since crowding it slows detailed routing the most.
+# Metal1 keeps half its tracks for the cells' pins.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -64,6 +66,7 @@ if {$overflow == 0} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -verbose
+
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -verbose
@@ -76,6 +79,21 @@ if {$overflow == 0} {
   repair_antennas -ratio_margin 30 -iterations 5
   check_placement -verbose
   check_antennas -report_file $build/reports/grt_antennas.txt
+
+  # Count overflow left by the incremental routes
+  # An incremental route prints no usage table, and writes a congestion report only where it overflows.
+  foreach report {grt_congestion_design.rpt grt_congestion_timing.rpt} {
+    if {![file exists $build/reports/$report]} continue
+    set file [open $build/reports/$report]
+    set text [read $file]
+    close $file
+    set added 0
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
+      incr added $amount
+    }
+    note $summary "overflow after repair, from $report: $added"
+    incr overflow $added
+  }
 }
 set overflow_file [open $build/reports/grt_overflow.txt w]
 puts $overflow_file $overflow
