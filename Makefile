@@ -39,13 +39,13 @@ signoff: flow-gds
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
 	echo "signoff: own checks and sign-off ended with status $$status"; \
 	exit $$status
 
 # Clock tree, TopMetal2 and supply feed points
-ODB ?= build/flow/final.odb
-GDS ?= build/flow/final.gds
+ODB ?= $(FLOW_BUILD)/final.odb
+GDS ?= $(FLOW_BUILD)/final.gds
 SPEF_SLOW ?=
 SPEF_FAST ?=
 CHECK_BUILD ?= build/clockir
@@ -86,7 +86,7 @@ $(POWER_TOML): $(POWER_ODB) scripts/power_sources.tcl
 	POWER_ODB=$(POWER_ODB) POWER_TOML=$@ openroad -threads 4 -no_init -no_splash -exit scripts/power_sources.tcl
 
 # Run the scan shift simulation on a netlist with stitched chains
-NETLIST ?= build/flow/final.v
+NETLIST ?= $(FLOW_BUILD)/final.v
 
 .PHONY: scan-shift
 

@@ -132,14 +132,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Crossings from core_clk to cfg_clk
-# Bound the read pointer and reset handshake, which the port side takes only through synchronizers
+# Bound the read pointer, reset handshake and scan lock, which the port side takes only through synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Cut hold on the read pointer and reset handshake, which have no common clock with their readers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# Bound the scan lock's gate on cfg_ready, the only core_clk path to the pin, to two core periods. The lock is set
-# only while test_mode already holds cfg_ready low and cleared only by the core reset, which clears cfg_ready_q at
-# once, so the gate never moves the pin. The testbench asserts that cfg_ready is low at every change of the lock.
-set_max_delay [expr {2 * $crossing_bound}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports cfg_ready]
 
 # Crossings from hclk to core_clk
 # Bound the control requests and hresetn, which the core takes only through synchronizers

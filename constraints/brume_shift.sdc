@@ -120,8 +120,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # Crossings from core_clk to cfg_clk
-# Bound the read pointer and reset handshake, which the port side takes only through synchronizers,
-# and the scan lock's gate on cfg_ready, which changes only at scan entry and core reset
+# Bound the read pointer, reset handshake and scan lock, which the port side takes only through synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Cut hold on the read pointer and reset handshake, which have no common clock with their readers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -229,9 +229,9 @@ proc region_densities {} {
   set dbu [$block getDefUnits]
   set core [$block getCoreArea]
   lassign [macro_box {slot\\?\[0\\?\]\.low\.}] row1_x0 row1_y0 row1_x1 row1_y1
-  lassign [macro_box {slot\\?\[2\\?\]\.low\.}] row2_x0 row2_y0 row2_x1 row2_y1
+  lassign [macro_box {slot\\?\[1\\?\]\.low\.}] row2_x0 row2_y0 row2_x1 row2_y1
   lassign [macro_box {slot\\?\[0\\?\]\.high\.}] row3_x0 row3_y0 row3_x1 row3_y1
-  lassign [macro_box {slot\\?\[2\\?\]\.high\.}] row4_x0 row4_y0 row4_x1 row4_y1
+  lassign [macro_box {slot\\?\[1\\?\]\.high\.}] row4_x0 row4_y0 row4_x1 row4_y1
   lassign [macro_box {slot\\?\[3\\?\]\.high\.}] east_x0 east_y0 east_x1 east_y1
   lassign [macro_box {\.frame_address\.}] address_x0 address_y0 address_x1 address_y1
   set address_middle [expr {($address_y0 + $address_y1) / 2}]

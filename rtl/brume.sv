@@ -184,6 +184,7 @@ module brume #(
     .cfg_rst_n      (cfg_rst_n),
     .test_mode      (test_mode),
     .secret_clear   (secret_clear),
+    .scan_lock      (scan_lock),
     .cfg_valid      (cfg_valid),
     .cfg_data       (cfg_data),
     .cfg_ready      (input_ready),
@@ -386,11 +387,9 @@ module brume #(
     .segment_count  (segment_count)
   );
 
-  // Close the port under the scan lock
-  // The port-side registers are on scan chains, so after scan exit they can
-  // hold an open port until the lock has crossed into the port domain. The
-  // lock is static outside scan entry and core reset.
-  assign cfg_ready = input_ready & ~scan_lock;
+  // Drive the port's ready
+  // The input unit closes it under the scan lock, through a synchronizer.
+  assign cfg_ready = input_ready;
 
   // Assemble status word
   assign status = {

@@ -7,6 +7,7 @@ module brume_input (
   input  logic         cfg_rst_n,
   input  logic         test_mode,
   input  logic         secret_clear,
+  input  logic         scan_lock,
 
   input  logic         cfg_valid,
   input  logic [31:0]  cfg_data,
@@ -57,6 +58,8 @@ module brume_input (
   logic                pin_valid_q;
   logic [31:0]         pin_data_q;
   logic                cfg_ready_q;
+  (* keep *) logic     lock_stage1_noscan;
+  (* keep *) logic     lock_stage2_noscan;
   logic [DEPTH_LOG2:0] write_backlog;
   logic [DEPTH_LOG2+1:0] backlog;
   logic                port_open_sync;
@@ -84,12 +87,26 @@ module brume_input (
     .rst_n_out(cfg_reset_n)
   );
 
+  // Take the scan lock into the port domain
+  // The stages stay off the scan chains, so that shifting cannot clear them.
+  // The port clock runs in test mode, so they hold the lock at scan exit and
+  // keep the port closed while its registers still hold shifted values.
+  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      lock_stage1_noscan <= 1'b0;
+      lock_stage2_noscan <= 1'b0;
+    end else begin
+      lock_stage1_noscan <= scan_lock;
+      lock_stage2_noscan <= lock_stage1_noscan;
+    end
+  end
+
   // Register the port pins
   // cfg_ready also clears at once with the core reset, so that no word is
   // taken while the core is in reset. Both resets release with the register
   // already at 0.
   assign ready_reset_n = cfg_reset_n && rst_n;
-  assign cfg_ready     = cfg_ready_q && !test_mode;
+  assign cfg_ready     = cfg_ready_q && !test_mode && !lock_stage2_noscan;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin

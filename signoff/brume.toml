@@ -2,10 +2,14 @@
 include = ["signoff/brume.limits.toml", "signoff/coverage.toml", "signoff/logic.toml", "signoff/power.toml"]
 design = "design.json"
 
+# The flow's build folder; make signoff passes its own with -D flow=
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/brume.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/brume.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -63,6 +63,7 @@ module input_tb;
     .cfg_rst_n     (cfg_rst_n),
     .test_mode     (1'b0),
     .secret_clear  (1'b0),
+    .scan_lock     (1'b0),
     .cfg_valid     (cfg_valid),
     .cfg_data      (cfg_data),
     .cfg_ready     (cfg_ready),
