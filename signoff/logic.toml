@@ -104,11 +104,11 @@ modes = ["func"]
 reason = "Weakness: the synchronized core reset also clears cfg_ready_q on cfg_clk, so its release is asynchronous to that register's clock. The release is benign only because cfg_ready_q's input is already 0 by then, which holds while core_rst_n meets its minimum length. The reset should reach cfg_clk through the port side's own synchronizer."
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["test_control.scan_lock_noscan"]
-to = ["cfg_ready"]
 modes = ["func"]
-reason = "Weakness: the scan lock on core_clk gates the cfg_ready output directly, with no synchronizer into cfg_clk. The lock changes only when test_mode rises, while cfg_ready is already held at 0, and when core_rst_n clears it together with cfg_ready_q. After scan exit cfg_ready_q can still hold a shifted 1, so a core reset that clears the lock before cfg_ready_q can put a glitch on cfg_ready."
+stages = 2
+reason = "The scan lock reaches the cfg_ready output only through a two-stage synchronizer on cfg_clk. Its stages stay off the scan chains, so that they still hold the lock at scan exit while the port registers hold shifted values."
 
 # Scan shift
 [[crossing]]
