@@ -105,11 +105,11 @@ fixed at the base RTL freeze and the final revision keeps it.
 ========================  ======================  =================================
 Item                      Size                    Derivation
 ========================  ======================  =================================
-Base synthesized area     737,470 um2             base RTL at its freeze, two
-                                                  engines, 54,535 cells,
+Base synthesized area     738,542 um2             base RTL at its freeze, two
+                                                  engines, 54,467 cells,
                                                   synthesis buffers left out
-Final estimate            796,468 um2             8% more than the base
-Free area needed          1.475 mm2               final estimate over 54%
+Final estimate            797,625 um2             8% more than the base
+Free area needed          1.477 mm2               final estimate over 54%
 512x64 SRAM               784.48 x 191.34 um      kit macro, eight of them
 256x32 SRAM               416.64 x 118.78 um      kit macro, four of them
 Die                       2,177.28 x 1,451.52 um  smallest 3:2 die on whole rows
@@ -124,7 +124,7 @@ Free area                 1.486 mm2               core less 1.399 mm2 of SRAMs
 
 Utilization is the synthesized standard-cell area over the free area
 (1,486,463 um2, as the placement report measures it). The base starts at
-49.6% and the final revision at about 53.6%. The next smaller 3:2 die on the
+49.7% and the final revision at about 53.7%. The next smaller 3:2 die on the
 same grid (2,086.56 x 1,391.04 um) leaves about 1.23 mm2 of free area, too
 little for the final estimate. One engine would give about 38,700 cells,
 but it cannot carry the port's rate, so two engines are used.
