@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the slow
 corner with placement parasitics and ideal clocks, hold likewise, and
-overflow is global routing after five rip-up rounds. No run has reached
-detailed routing, so no DRC count exists yet. The first two placements ran
+overflow is global routing after five rip-up rounds, unless the notes
+below say otherwise. The DRC column counts the detailed router's own
+violations; no run has reached a DRC deck yet. The first two placements ran
 in the estimate's outline of 2,070 by 1,380 um, and place_grown_outline in
 the outline of 2,177.28 by 1,451.52 um.
 
@@ -27,11 +28,23 @@ halves_tree_route, place    placement   -0.147    -1.511    -0.513     1,459    
 halves_tree_route, route    global rt.  -2.413    -35.575   -0.640     3,931 **  -    n/a
 halves_tree_route, 10 rds   global rt.  -1.552    -12.508   -0.524     1,719     -    n/a
 halves_tree_route, adj. 0   global rt.  -2.036    -12.697   -0.349     810       -    n/a
+pair_columns_route, 10 rds  global rt.  -1.466    -12.053   -0.115     35        -    n/a
+pair_columns, Metal1 20     global rt.  -0.709    -0.820    +0.041     0         -    n/a
+pair_columns_route, grt     global rt.  -0.272    -0.395    -0.022     0         -    n/a
+pair_columns_route, route   detail rt.  -         -         -          -         35k  n/a
+scan_lock_crossing          bench       -         -         -          -         -    -
+freeze_place, 4586b66       placement   -1.531    -3.030    -0.538     794       -    906,233
+freeze_place, 4586b66       global rt.  -1.657    -24.795   -0.486     86        -    n/a
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
 loaded. The row of bank_floorplan gives the best of its trials (*), and
-the global route of halves_tree_route ran 30 rounds (**). Their WNS and TNS are setup at the slow corner, and their hold is
+the global route of halves_tree_route ran 30 rounds (**). The rows of
+pair_columns_route and freeze_place ran ten or twenty rounds, as named,
+and their global-route WNS, TNS and hold are after the stage's repairs
+where the route fitted. Their last two rows ran on commit cdcfce7; the
+detailed route had 35,484 violations after three iterations and had not
+ended. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan
