@@ -105,10 +105,10 @@ fixed at the base RTL freeze and the final revision keeps it.
 ========================  ======================  =================================
 Item                      Size                    Derivation
 ========================  ======================  =================================
-Base synthesized area     738,542 um2             base RTL at its freeze, two
+Base synthesized area     738,559 um2             base RTL at its freeze, two
                                                   engines, 54,467 cells,
                                                   synthesis buffers left out
-Final estimate            797,625 um2             8% more than the base
+Final estimate            797,644 um2             8% more than the base
 Free area needed          1.477 mm2               final estimate over 54%
 512x64 SRAM               784.48 x 191.34 um      kit macro, eight of them
 256x32 SRAM               416.64 x 118.78 um      kit macro, four of them

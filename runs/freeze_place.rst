@@ -14,12 +14,12 @@ Outline
 =================================  ========================  ================================================================
 Figure                             Value                     Source
 =================================  ========================  ================================================================
-Synthesized standard-cell area     738,542 um2               synthesis, two engines, buffers left out (typical Liberty areas)
+Synthesized standard-cell area     738,559 um2               synthesis, two engines, buffers left out (floorplan check of CI)
 Synthesized cells                  54,467                    the same
 Free area                          1,486,463 um2             placement report
 Base starting utilization          49.7%                     area over free area
-Final estimate, 8% more            797,625 um2               requirements
-Free area needed at 54%            1,477,084 um2             final estimate over 0.54
+Final estimate, 8% more            797,644 um2               requirements
+Free area needed at 54%            1,477,118 um2             final estimate over 0.54
 Outline                            2,177.28 x 1,451.52 um    smallest 3:2 die on the row and site grid with that free area
 Final starting utilization         53.7%                     final estimate over free area
 =================================  ========================  ================================================================
