@@ -19,7 +19,8 @@ set keepout_height 440.16
 # Staging bank
 set bank_east_column 60.0
 set bank_column_gap 30.0
-set bank_channel 60.0
+set bank_channel_a 60.0
+set bank_channel_b 60.0
 set bank_back_gap 2.52
 
 # Frame-address block

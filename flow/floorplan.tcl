@@ -84,9 +84,9 @@ lassign [macro_size $staging_macro] bank_width bank_height
 set bank_east [expr {$core_x1 - $bank_east_column}]
 set bank_columns [list [expr {$bank_east - 2 * $bank_width - $bank_column_gap}] [expr {$bank_east - $bank_width}]]
 set row_y [list $core_y0]
-lappend row_y [expr {[lindex $row_y 0] + $bank_height + $bank_channel}]
+lappend row_y [expr {[lindex $row_y 0] + $bank_height + $bank_channel_a}]
 lappend row_y [expr {[lindex $row_y 1] + $bank_height + $bank_back_gap}]
-lappend row_y [expr {[lindex $row_y 2] + $bank_height + $bank_channel}]
+lappend row_y [expr {[lindex $row_y 2] + $bank_height + $bank_channel_b}]
 set row_orientation {MX R0 MX R0}
 set staging_placed 0
 foreach inst [macro_instances $staging_macro] {
@@ -189,8 +189,8 @@ place_edge_pins west 560 1000 [concat [bus cfg_data 32] cfg_valid cfg_ready cfg_
 
 # Place frame write between the middles of the read channels
 # fw_ready loads every output register of the frame writer, so the bus is kept short with fw_ready in its middle.
-set frame_pins_y0 [expr {[lindex $row_y 0] + $bank_height + $bank_channel / 2}]
-set frame_pins_y1 [expr {[lindex $row_y 2] + $bank_height + $bank_channel / 2}]
+set frame_pins_y0 [expr {[lindex $row_y 0] + $bank_height + $bank_channel_a / 2}]
+set frame_pins_y1 [expr {[lindex $row_y 2] + $bank_height + $bank_channel_b / 2}]
 set frame_pins [concat [lrange [bus fw_data 128] 0 63] [lrange [bus fw_addr 32] 0 15] fw_valid fw_ready fw_last \
   [lrange [bus fw_addr 32] 16 31] [lrange [bus fw_data 128] 64 127]]
 place_edge_pins east $frame_pins_y0 $frame_pins_y1 $frame_pins
