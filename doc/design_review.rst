@@ -84,7 +84,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        placement.
      - Trial placement records the density by region, the congestion map and
        the layout picture in runs/. The bank's channels decide the global
-       route (runs/bank_floorplan.rst), which does not fit yet.
+       route (runs/bank_floorplan.rst). With the read pairs by column it
+       fitted once (runs/pair_columns_route.rst) but not on the frozen RTL,
+       whose regions reach 65.0% to 79.6% in the final estimate
+       (runs/freeze_place.rst).
    * - SRAM input hold at the slow corner is 1.0 ns on ``A_DIN`` against a
        launching flop's 0.38 ns, which needs hundreds of delay cells with a
        small clock advance.
@@ -93,8 +96,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        and ``A_BM`` is tied high.
      - Hold at the slow and fast corners on every SRAM input after the clock
        tree, and the advance measured by the project's clock script
-       (``make check-clock``). At global route the SRAM inputs hold +0.138 ns
-       at slow and miss by 15 ps at fast (runs/halves_tree_route.rst).
+       (``make check-clock``). At global route, after the stage's hold
+       repair, the SRAM inputs hold +0.101 ns at slow and miss by 22 ps at
+       fast (runs/pair_columns_route.rst).
    * - Choosing the engine count nearest a cell target can select one engine,
        which halves the throughput.
      - minor
