@@ -93,6 +93,19 @@ from a ``cfg_clk`` leaf, one core flop on the ``cfg_clk`` scan enable, and
 one SCD pin moved to an earlier flop's output. It failed each copy with a
 mixed domain, a wrong enable and a fork.
 
+Frozen RTL
+----------
+
+The same run on the global-route netlist of the frozen RTL (commit 4586b66,
+``build/pass2``), written with ``tests/scan/write_netlist.tcl``, passed::
+
+    make scan-shift NETLIST=build/scan/frozen_grt.v
+
+    scan-shift: PASS 16 chains flushed, 2432 flops of key material and its consumers unloaded 0, no key, round key, H or plaintext word in 5383 unloaded bits of build/scan/frozen_grt.v
+
+That netlist has the two synchronizer stages of the scan lock, which stay
+off the chains.
+
 Not checked
 -----------
 
