@@ -79,8 +79,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        north band and west column reach 67% in the final revision before
        repair and the clock tree.
      - serious
-     - Pin channels are 60 um wide and hold all staging-side logic, and the
-       north band is 460 um tall. Region densities are measured at
+     - Pin channels are 60 um wide (75 um for channel B since the freeze)
+       and hold all staging-side logic, and the north band is about 450 um
+       tall. Region densities are measured at
        placement.
      - Trial placement records the density by region, the congestion map and
        the layout picture in runs/. The bank's channels decide the global

@@ -135,9 +135,11 @@ to back. Rows 1 and 2 hold the low halves of all four slots and rows 3 and 4
 the high halves, so that each half's write data and read captures stay in
 one channel. The two slots of a read pair (0 and 1, 2 and 3) share a column
 and face each other, so that each bit's capture mux stands between two pins
-at the same x and only the captured word runs along the channel. Only Metal5 crosses an SRAM, and it runs east-west, so a net
-can pass a bank row northwards only in the 30 um gap between the columns or
-at the ends of the channels. Each 60 um channel holds its half's read
+at the same x and only the captured word runs along the channel. Only
+Metal5 crosses an SRAM, and it runs east-west, so a net can pass a bank
+row northwards only in the 30 um gap between the columns or at the ends of
+the channels. Channel A is 60 um tall and channel B, which
+carries more of the traffic to the gap, 75 um. Each holds its half's read
 capture registers, the write registers and the frame writer's read select.
 Read data leaves the channels eastwards to the frame writer in the east
 column. Write data enters from the west column and through the gap.

@@ -20,7 +20,9 @@ set keepout_height 440.16
 set bank_east_column 60.0
 set bank_column_gap 30.0
 set bank_channel_a 60.0
-set bank_channel_b 60.0
+# Channel B carries the high halves' captured word east and the write data west to the gap, and at 60 um the frozen
+# RTL's global route overflowed there by 86 (15 at 67.56 um). Four more rows keep the rows' phase.
+set bank_channel_b 75.12
 set bank_back_gap 2.52
 
 # Frame-address block

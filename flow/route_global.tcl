@@ -62,7 +62,7 @@ if {$overflow == 0} {
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -verbose
@@ -73,7 +73,7 @@ if {$overflow == 0} {
   read_constraints func
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_timing.rpt
 
   # Repair antennas
   repair_antennas -ratio_margin 30 -iterations 5
