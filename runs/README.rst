@@ -31,10 +31,14 @@ halves_tree_route, adj. 0   global rt.  -2.036    -12.697   -0.349     810      
 pair_columns_route, 10 rds  global rt.  -1.466    -12.053   -0.115     35        -    n/a
 pair_columns, Metal1 20     global rt.  -0.709    -0.820    +0.041     0         -    n/a
 pair_columns_route, grt     global rt.  -0.272    -0.395    -0.022     0         -    n/a
-pair_columns_route, route   detail rt.  -         -         -          -         35k  n/a
 scan_lock_crossing          bench       -         -         -          -         -    -
 freeze_place, 4586b66       placement   -1.531    -3.030    -0.538     794       -    906,233
 freeze_place, 4586b66       global rt.  -1.657    -24.795   -0.486     86        -    n/a
+channel_b_trials, 67.56 um  global rt.  -1.100    -5.164    -1.120     15        -    n/a
+channel_b_trials, 75.12 um  global rt.  -         -         -          0         -    n/a
+channel_b_trials, 0885bb8   placement   -0.462    -         -0.461     -         -    926,834
+skew_map                    clock tree  -         -         -          -         -    -
+first_route                 detail rt.  -         -         -          -         1.9k -
 ==========================  ==========  ========  ========  =========  ========  ===  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -43,8 +47,9 @@ the global route of halves_tree_route ran 30 rounds (**). The rows of
 pair_columns_route and freeze_place ran ten or twenty rounds, as named,
 and their global-route WNS, TNS and hold are after the stage's repairs
 where the route fitted. Their last two rows ran on commit cdcfce7; the
-detailed route had 35,484 violations after three iterations and had not
-ended. Their WNS and TNS are setup at the slow corner, and their hold is
+detailed route (first_route) was stopped during its sixth iteration with
+1,904 violations. The 75.12 um trials stopped in the incremental route
+after hold repair, before the stage's slack report. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan

@@ -45,7 +45,8 @@ stage script from before the change::
     [INFO RSZ-0046] Found 526 endpoints with hold violations.
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-Its placement report gave 66,900 cells and 926,834 um2 (62.4% of the free
+Its placement, repeated at two threads for the placement report with
+the same global and legalized wire length (3,608,157.6 um), gave 66,900 cells and 926,834 um2 (62.4% of the free
 area), with these regions in the final estimate: west column 70.5%,
 channel A 68.7%, channel B 72.0%, east column 65.1%, north band 74.6%,
 band under the address block 70.8% and address channel 80.9%.
