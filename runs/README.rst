@@ -9,37 +9,37 @@ violations; no run has reached a DRC deck yet. The first two placements ran
 in the estimate's outline of 2,070 by 1,380 um, and place_grown_outline in
 the outline of 2,177.28 by 1,451.52 um.
 
-==========================  ==========  ========  ========  =========  ========  ===  ===============
-Run                         Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)
-==========================  ==========  ========  ========  =========  ========  ===  ===============
-first_synthesis, 2 engines  synthesis   -         -         -          -         -    740,404
-first_synthesis, 1 engine   synthesis   -         -         -          -         -    533,040
-pdn_channels                power grid  -         -         -          -         -    -
-place_two_engines           placement   -0.379    -3.442    -0.503     21,269    -    910,081
-place_one_engine            placement   -0.089    -0.330    -0.488     8,748     -    681,472
-place_grown_outline         placement   -0.048    -0.086    -0.473     11,540    n/a  907,637
-place_ci_6b3b5af            placement   -0.260    -2.635    -0.501     10,949    n/a  908,550
-place_output_gate           placement   -0.014    -0.300    -0.513     10,626    n/a  899,757
-check_floorplan_bad_input   check       -         -         -          -         -    -
-cts_sram_advance            clock tree  +0.144    0.000     -0.064     -         -    975,157
-grt_first_route             global rt.  -0.269    -4.073    -0.088     13,750    -    975,157
-bank_floorplan (9 trials)   placement   -         -         -          1,764 *   -    -
-halves_tree_route, place    placement   -0.147    -1.511    -0.513     1,459     -    907,677
-halves_tree_route, route    global rt.  -2.413    -35.575   -0.640     3,931 **  -    n/a
-halves_tree_route, 10 rds   global rt.  -1.552    -12.508   -0.524     1,719     -    n/a
-halves_tree_route, adj. 0   global rt.  -2.036    -12.697   -0.349     810       -    n/a
-pair_columns_route, 10 rds  global rt.  -1.466    -12.053   -0.115     35        -    n/a
-pair_columns, Metal1 20     global rt.  -0.709    -0.820    +0.041     0         -    n/a
-pair_columns_route, grt     global rt.  -0.272    -0.395    -0.022     0         -    n/a
-scan_lock_crossing          bench       -         -         -          -         -    -
-freeze_place, 4586b66       placement   -1.531    -3.030    -0.538     794       -    906,233
-freeze_place, 4586b66       global rt.  -1.657    -24.795   -0.486     86        -    n/a
-channel_b_trials, 67.56 um  global rt.  -1.100    -5.164    -1.120     15        -    n/a
-channel_b_trials, 75.12 um  global rt.  -         -         -          0         -    n/a
-channel_b_trials, 0885bb8   placement   -0.462    -         -0.461     -         -    926,834
-skew_map                    clock tree  -         -         -          -         -    -
-first_route                 detail rt.  -         -         -          -         1.9k -
-==========================  ==========  ========  ========  =========  ========  ===  ===============
+==========================  ==========  ========  ========  =========  ========  =====  ===============
+Run                         Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cell area (um2)
+==========================  ==========  ========  ========  =========  ========  =====  ===============
+first_synthesis, 2 engines  synthesis   -         -         -          -         -      740,404
+first_synthesis, 1 engine   synthesis   -         -         -          -         -      533,040
+pdn_channels                power grid  -         -         -          -         -      -
+place_two_engines           placement   -0.379    -3.442    -0.503     21,269    -      910,081
+place_one_engine            placement   -0.089    -0.330    -0.488     8,748     -      681,472
+place_grown_outline         placement   -0.048    -0.086    -0.473     11,540    n/a    907,637
+place_ci_6b3b5af            placement   -0.260    -2.635    -0.501     10,949    n/a    908,550
+place_output_gate           placement   -0.014    -0.300    -0.513     10,626    n/a    899,757
+check_floorplan_bad_input   check       -         -         -          -         -      -
+cts_sram_advance            clock tree  +0.144    0.000     -0.064     -         -      975,157
+grt_first_route             global rt.  -0.269    -4.073    -0.088     13,750    -      975,157
+bank_floorplan (9 trials)   placement   -         -         -          1,764 *   -      -
+halves_tree_route, place    placement   -0.147    -1.511    -0.513     1,459     -      907,677
+halves_tree_route, route    global rt.  -2.413    -35.575   -0.640     3,931 **  -      n/a
+halves_tree_route, 10 rds   global rt.  -1.552    -12.508   -0.524     1,719     -      n/a
+halves_tree_route, adj. 0   global rt.  -2.036    -12.697   -0.349     810       -      n/a
+pair_columns_route, 10 rds  global rt.  -1.466    -12.053   -0.115     35        -      n/a
+pair_columns, Metal1 20     global rt.  -0.709    -0.820    +0.041     0         -      n/a
+pair_columns_route, grt     global rt.  -0.272    -0.395    -0.022     0         -      n/a
+scan_lock_crossing          bench       -         -         -          -         -      -
+freeze_place, 4586b66       placement   -1.531    -3.030    -0.538     794       -      906,233
+freeze_place, 4586b66       global rt.  -1.657    -24.795   -0.486     86        -      n/a
+channel_b_trials, 67.56 um  global rt.  -1.100    -5.164    -1.120     15        -      n/a
+channel_b_trials, 75.12 um  global rt.  -         -         -          0         -      n/a
+channel_b_trials, 0885bb8   placement   -0.462    -         -0.461     -         -      926,834
+skew_map                    clock tree  -         -         -          -         -      -
+first_route                 detail rt.  -         -         -          -         1,904  -
+==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
 loaded. The row of bank_floorplan gives the best of its trials (*), and
