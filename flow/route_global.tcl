@@ -62,7 +62,9 @@ if {$overflow == 0} {
   repair_design
   global_route -start_incremental
   detailed_placement
+  utl::teeStringBegin
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_design.rpt
+  set design_route_log [utl::teeStringEnd]
 
   estimate_parasitics -global_routing
   repair_timing -setup -verbose
@@ -73,7 +75,9 @@ if {$overflow == 0} {
   read_constraints func
   global_route -start_incremental
   detailed_placement
+  utl::teeStringBegin
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_timing.rpt
+  set timing_route_log [utl::teeStringEnd]
 
   # Repair antennas
   repair_antennas -ratio_margin 30 -iterations 5
@@ -81,17 +85,23 @@ if {$overflow == 0} {
   check_antennas -report_file $build/reports/grt_antennas.txt
 
   # Count overflow left by the incremental routes
-  # An incremental route prints no usage table, and writes a congestion report only where it overflows.
-  foreach report {grt_congestion_design.rpt grt_congestion_timing.rpt} {
-    if {![file exists $build/reports/$report]} continue
-    set file [open $build/reports/$report]
-    set text [read $file]
-    close $file
+  # An incremental route prints no usage table and may write no congestion report, so a route that ends with
+  # congestion (GRT-0115) counts one overflow at least. On commit 0885bb8 both routes after repair ended so, with
+  # no report written, and the count stayed 0.
+  foreach {stage route_log report} [list design $design_route_log grt_congestion_design.rpt \
+    timing $timing_route_log grt_congestion_timing.rpt] {
     set added 0
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
-      incr added $amount
+    if {[file exists $build/reports/$report]} {
+      set file [open $build/reports/$report]
+      foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+        incr added $amount
+      }
+      close $file
     }
-    note $summary "overflow after repair, from $report: $added"
+    if {[string first GRT-0115 $route_log] >= 0 && $added == 0} {
+      set added 1
+    }
+    note $summary "overflow after the $stage repairs: $added"
     incr overflow $added
   }
 }
@@ -100,7 +110,12 @@ puts $overflow_file $overflow
 close $overflow_file
 
 # Report slack with route parasitics
-estimate_parasitics -global_routing
+# After an incremental route that overflowed, the router may hold no route to estimate from (EST-0005, commit
+# 0885bb8), and the stage then reports from placement instead, so that it still saves its figures and database.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  note $summary "no route parasitics ($message); slack below is from placement"
+  estimate_parasitics -placement
+}
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 foreach corner {slow fast} {
   foreach side {max min} {
