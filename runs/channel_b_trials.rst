@@ -50,3 +50,26 @@ the same global and legalized wire length (3,608,157.6 um), gave 66,900 cells an
 area), with these regions in the final estimate: west column 70.5%,
 channel A 68.7%, channel B 72.0%, east column 65.1%, north band 74.6%,
 band under the address block 70.8% and address channel 80.9%.
+
+Committed flow, repairs after the route
+---------------------------------------
+
+With the incremental routes allowed to overflow, the committed flow of
+commit 0885bb8 reran the global route stage (its tree database was the same
+file, so the tree stage did not rerun). The tree had core_clk skew 0.778 ns
+at slow and 0.558 ns at fast, and SRAM clock advance 0.700 to 0.879 ns at
+slow. The route fitted at 0 before repair, and both incremental routes
+after the repairs ended with congestion::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+    Error: route_global.tcl, 103 EST-0005
+
+Neither wrote a congestion report, so the stage's count of overflow after
+repair stayed 0, which was wrong, and the slack report then stopped the
+stage. The stage now counts an incremental route that ends with GRT-0115
+as overflow of at least 1, and reports slack from placement when no route
+is left, so that it ends with its figures and database and detailed
+routing refuses the route. The frozen RTL therefore still has no route
+that fits after repair: the hold repair (526 endpoints at its second pass)
+fills channel B again.
