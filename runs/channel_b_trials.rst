@@ -73,3 +73,21 @@ is left, so that it ends with its figures and database and detailed
 routing refuses the route. The frozen RTL therefore still has no route
 that fits after repair: the hold repair (526 endpoints at its second pass)
 fills channel B again.
+
+The stage of commit 00544c9 then ran on the same tree database and ended,
+with the overflow after repair counted and the slack read from placement::
+
+    flow: global route overflow: 0
+    flow: overflow after the design repairs: 1
+    flow: overflow after the timing repairs: 1
+    flow: no route parasitics (EST-0005); slack below is from placement
+    flow: global route, slow: setup WNS 0.001 ns, TNS 0.000 ns
+    flow: global route, slow: hold WNS 0.181 ns, TNS 0.000 ns
+    flow: global route, fast: hold WNS 0.046 ns, TNS 0.000 ns
+    flow: violations: slew 2, capacitance 1, fanout 6
+
+The stage records overflow 2, so detailed routing refuses the route. The
+counts of 1 are lower bounds, since neither route wrote a report. This is
+the count seen failing on a route that does not fit. Setup and hold meet on
+the placement estimate after repair, which route parasitics would read
+worse.
