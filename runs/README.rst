@@ -37,6 +37,7 @@ freeze_place, 4586b66       global rt.  -1.657    -24.795   -0.486     86       
 channel_b_trials, 67.56 um  global rt.  -1.100    -5.164    -1.120     15        -      n/a
 channel_b_trials, 75.12 um  global rt.  -         -         -          0         -      n/a
 channel_b_trials, 0885bb8   placement   -0.462    -         -0.461     -         -      926,834
+channel_b_trials, 00544c9   global rt.  +0.001    0.000     +0.046     2         -      n/a
 skew_map                    clock tree  -         -         -          -         -      -
 first_route                 detail rt.  -         -         -          -         1,904  -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
@@ -49,7 +50,8 @@ and their global-route WNS, TNS and hold are after the stage's repairs
 where the route fitted. Their last two rows ran on commit cdcfce7; the
 detailed route (first_route) was stopped during its sixth iteration with
 1,904 violations. The 75.12 um trials stopped in the incremental route
-after hold repair, before the stage's slack report. Their WNS and TNS are setup at the slow corner, and their hold is
+after hold repair, before the stage's slack report; the row of commit
+00544c9 has slack from placement, since no route was left after repair. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan
