@@ -23,7 +23,12 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # Route
-detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
+# The detailed router stops after this many iterations, each call. On the first pass (commit cdcfce7) its first five
+# took 123 minutes at fourteen threads and left 2,189 violations, falling about 15% an iteration after that; the
+# bound lets a routed, streamed design reach sign-off within one working session. Violations left count as misses.
+set route_detail_iterations 5
+detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $route_detail_iterations
 set markers [detailed_route_num_drvs]
 puts "flow: detailed route left $markers violations"
 
@@ -33,7 +38,8 @@ set antenna_nets [check_antennas]
 puts "flow: $antenna_nets nets break the antenna rules after routing"
 if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   repair_antennas -ratio_margin 30
-  detailed_route -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter $route_detail_iterations
   puts "flow: detailed route left [detailed_route_num_drvs] violations after antenna repair"
 }
 

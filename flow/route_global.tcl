@@ -37,22 +37,27 @@ puts "flow: took the spacing rule off $ruled_nets clock nets"
 # Route globally
 # Overflow is allowed so that a congested run still writes its figures and database.
 pin_access
-utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations $route_rounds -verbose \
-  -congestion_report_file $build/reports/grt_congestion.rpt
-set route_log [utl::teeStringEnd]
-set rows 0
-set overflow ""
-foreach line [split $route_log "\n"] {
-  if {[regexp {^(Metal\d|Total)\s+\d+\s+\d+} $line] || [regexp {overflow} $line]} {
-    puts $summary "route: $line"
-    incr rows
+# A full route prints its usage table; its total overflow is returned, and the table goes to the summary.
+proc full_route {summary report} {
+  global route_rounds
+  utl::teeStringBegin
+  global_route -allow_congestion -congestion_iterations $route_rounds -verbose -congestion_report_file $report
+  set route_log [utl::teeStringEnd]
+  set rows 0
+  set overflow ""
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^(Metal\d|Total)\s+\d+\s+\d+} $line] || [regexp {overflow} $line]} {
+      puts $summary "route: $line"
+      incr rows
+    }
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
   }
-  regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+  if {!$rows || $overflow eq ""} {
+    utl::error FLW 60 "global route printed no usage table"
+  }
+  return $overflow
 }
-if {!$rows || $overflow eq ""} {
-  utl::error FLW 60 "global route printed no usage table"
-}
+set overflow [full_route $summary $build/reports/grt_congestion.rpt]
 note $summary "global route overflow: $overflow"
 
 # Repair with route parasitics
@@ -84,10 +89,10 @@ if {$overflow == 0} {
   check_placement -verbose
   check_antennas -report_file $build/reports/grt_antennas.txt
 
-  # Count overflow left by the incremental routes
+  # Report overflow left by the incremental routes
   # An incremental route prints no usage table and may write no congestion report, so a route that ends with
-  # congestion (GRT-0115) counts one overflow at least. On commit 0885bb8 both routes after repair ended so, with
-  # no report written, and the count stayed 0.
+  # congestion (GRT-0115) is reported as one overflow at least. On commit 0885bb8 both routes after repair ended
+  # so. The stage's count is that of the full route below.
   foreach {stage route_log report} [list design $design_route_log grt_congestion_design.rpt \
     timing $timing_route_log grt_congestion_timing.rpt] {
     set added 0
@@ -101,9 +106,22 @@ if {$overflow == 0} {
     if {[string first GRT-0115 $route_log] >= 0 && $added == 0} {
       set added 1
     }
-    note $summary "overflow after the $stage repairs: $added"
-    incr overflow $added
+    note $summary "overflow after the $stage repairs, incremental route: $added"
   }
+
+  # Route the repaired design in full
+  # The incremental routes after repair may end with congestion (GRT-0115). A full route of the repaired database
+  # of commit 00544c9 ended at 1 overflow, and a second full route, which starts from the first, at 0. Up to
+  # three full routes are run, and the last one's overflow is the stage's; its guides are the detailed router's.
+  file delete -force $build/reports/grt_congestion_repaired.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    set overflow [full_route $summary $build/reports/grt_congestion_repaired.rpt]
+    note $summary "overflow after repair, full route $round: $overflow"
+    if {$overflow == 0} {
+      break
+    }
+  }
+  check_antennas -report_file $build/reports/grt_antennas_repaired.txt
 }
 set overflow_file [open $build/reports/grt_overflow.txt w]
 puts $overflow_file $overflow

@@ -1,6 +1,8 @@
 # Brume-CFG base revision
 include = ["signoff/brume.limits.toml", "signoff/coverage.toml", "signoff/logic.toml", "signoff/power.toml"]
 design = "design.json"
+# Each tool's time-out is four times the default: the block has about 67,000 placed cells and a 3.2 mm2 die.
+patience = 4
 
 # The flow's build folder; make signoff passes its own with -D flow=
 [vars]
