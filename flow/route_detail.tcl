@@ -23,10 +23,11 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # Route
-# The detailed router stops after this many iterations, each call. On the first pass (commit cdcfce7) its first five
-# took 123 minutes at fourteen threads and left 2,189 violations, falling about 15% an iteration after that; the
-# bound lets a routed, streamed design reach sign-off within one working session. Violations left count as misses.
-set route_detail_iterations 5
+# The detailed router stops after this many iterations, each call. On the first pass (commit cdcfce7) its first four
+# took 110 minutes at fourteen threads and left 4,287 violations, the fifth 13 more for 2,189, falling about 15% an
+# iteration after that; the bound lets a routed, streamed design reach sign-off within one working session.
+# Violations left count as misses.
+set route_detail_iterations 4
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $route_detail_iterations
 set markers [detailed_route_num_drvs]

@@ -38,10 +38,9 @@ puts "flow: took the spacing rule off $ruled_nets clock nets"
 # Overflow is allowed so that a congested run still writes its figures and database.
 pin_access
 # A full route prints its usage table; its total overflow is returned, and the table goes to the summary.
-proc full_route {summary report} {
-  global route_rounds
+proc full_route {summary report rounds} {
   utl::teeStringBegin
-  global_route -allow_congestion -congestion_iterations $route_rounds -verbose -congestion_report_file $report
+  global_route -allow_congestion -congestion_iterations $rounds -verbose -congestion_report_file $report
   set route_log [utl::teeStringEnd]
   set rows 0
   set overflow ""
@@ -57,7 +56,7 @@ proc full_route {summary report} {
   }
   return $overflow
 }
-set overflow [full_route $summary $build/reports/grt_congestion.rpt]
+set overflow [full_route $summary $build/reports/grt_congestion.rpt $route_rounds]
 note $summary "global route overflow: $overflow"
 
 # Repair with route parasitics
@@ -109,14 +108,37 @@ if {$overflow == 0} {
     note $summary "overflow after the $stage repairs, incremental route: $added"
   }
 
-  # Route the repaired design in full
-  # The incremental routes after repair may end with congestion (GRT-0115). A full route of the repaired database
-  # of commit 00544c9 ended at 1 overflow, and a second full route, which starts from the first, at 0. Up to
-  # three full routes are run, and the last one's overflow is the stage's; its guides are the detailed router's.
-  file delete -force $build/reports/grt_congestion_repaired.rpt
-  for {set round 1} {$round <= 3} {incr round} {
-    set overflow [full_route $summary $build/reports/grt_congestion_repaired.rpt]
-    note $summary "overflow after repair, full route $round: $overflow"
+  # Route the repaired design in full, and repair it again on that route
+  # The incremental routes after repair may end with congestion (GRT-0115), and the router then holds no route to
+  # estimate from. On commit b5422f7 the full route of the repaired design ended at 1 overflow, in one gcell at the
+  # west mouth of channel B, and its parasitics showed what the placement estimate had hidden: nets across the
+  # bank's channels, such as a nand2_2 driving 900 um, 59 slew violations, setup at -1.545 ns at slow and hold at
+  # -0.159 ns at fast. So the design is repaired once more on the full route, and routed in full again; that last
+  # route's overflow is the stage's, and its guides are the detailed router's.
+  set overflow [full_route $summary $build/reports/grt_congestion_repaired.rpt $route_rounds]
+  note $summary "overflow after repair, full route: $overflow"
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -verbose
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05 -verbose
+  read_constraints func
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+  write_db $build/grt_repaired.odb
+
+  # Antennas on the new nets are left to the detailed route stage: repair_antennas routes incrementally and stops
+  # on congestion (GRT-0232: it stopped a run of this stage, from commit b5422f7, after the second repairs).
+  # The database of commit b5422f7 routed from the start ended at 1 overflow with twenty rounds (and with Metal1 at
+  # 0.45), and at 0 with thirty. In one session a route with the same rounds repeats exactly, so the rounds grow
+  # until the route fits.
+  file delete -force $build/reports/grt_congestion_final.rpt
+  foreach rounds [list [expr {$route_rounds + 10}] [expr {$route_rounds + 20}] [expr {$route_rounds + 40}]] {
+    set overflow [full_route $summary $build/reports/grt_congestion_final.rpt $rounds]
+    note $summary "overflow after the second repairs, full route of $rounds rounds: $overflow"
     if {$overflow == 0} {
       break
     }
