@@ -151,6 +151,19 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_CTS_ODB) flow-always
 $(FLOW_GRT_ODB): $(FLOW_BUILD)/grt.inputs
 	$(call flow_run,grt,$(FLOW_OPENROAD) flow/route_global.tcl)
 
+# Final global route of the repaired design, in a session of its own
+FLOW_GRT_FINAL_ODB = $(FLOW_BUILD)/grt_final.odb
+
+.PHONY: flow-grt-final
+
+flow-grt-final: $(FLOW_GRT_FINAL_ODB)
+
+$(FLOW_BUILD)/grt_final.inputs: $(FLOW_GRT_ODB) flow-always
+	$(call flow_inputs,$(FLOW_BUILD)/grt_repaired.odb flow/route_global_final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+
+$(FLOW_GRT_FINAL_ODB): $(FLOW_BUILD)/grt_final.inputs
+	$(call flow_run,grt_final,$(FLOW_OPENROAD) flow/route_global_final.tcl)
+
 # Detailed route, final views and stream
 FLOW_ROUTE_ODB = $(FLOW_BUILD)/route.odb
 FLOW_FINAL_ODB = $(FLOW_BUILD)/final.odb
@@ -169,7 +182,7 @@ flow-route: $(FLOW_ROUTE_ODB)
 flow-final: $(FLOW_FINAL_ODB)
 flow-gds: $(FLOW_FINAL_GDS)
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_GRT_ODB) flow-always
+$(FLOW_BUILD)/route.inputs: $(FLOW_GRT_FINAL_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
 
 $(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs

@@ -3,13 +3,13 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage grt
+load_stage grt_final
 set block [ord::get_db_block]
 file mkdir $build/reports
 
 # Stop on global route overflow
 # The router's guides are only worth following once global route fits.
-set overflow_file [open $build/reports/grt_overflow.txt]
+set overflow_file [open $build/reports/grt_overflow_final.txt]
 set overflow [string trim [read $overflow_file]]
 close $overflow_file
 if {![string is integer -strict $overflow] || $overflow > 0} {
