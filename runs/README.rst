@@ -40,6 +40,9 @@ channel_b_trials, 0885bb8   placement   -0.462    -         -0.461     -        
 channel_b_trials, 00544c9   global rt.  +0.001    0.000     +0.046     2         -      n/a
 skew_map                    clock tree  -         -         -          -         -      -
 first_route                 detail rt.  -         -         -          -         1,904  -
+grt_full_route, b5422f7     global rt.  -1.545    -20.591   -0.159     1         -      n/a
+grt_full_route, 67a4936     global rt.  -1.182    -9.722    -0.190     3         -      n/a
+grt_full_route, 3e3b8d7     global rt.  -0.074    -0.106    -0.256     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -51,7 +54,8 @@ where the route fitted. Their last two rows ran on commit cdcfce7; the
 detailed route (first_route) was stopped during its sixth iteration with
 1,904 violations. The 75.12 um trials stopped in the incremental route
 after hold repair, before the stage's slack report; the row of commit
-00544c9 has slack from placement, since no route was left after repair. Their WNS and TNS are setup at the slow corner, and their hold is
+00544c9 has slack from placement, since no route was left after repair;
+the rows of grt_full_route have slack on the stage's last full route. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
 Synthesis areas leave out the synthesis buffers, which the floorplan
