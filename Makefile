@@ -30,16 +30,28 @@ reset-x:
 test: model-test reset-x mutants flow-place early check-floorplan
 
 # Build the layout and run the project's own checks and every sign-off check
-# Each check runs even after another fails, so that one run gives every figure.
+# Each check runs even after another fails, so that one run gives every figure. The own checks run one after
+# another beside the sign-off run, and their log is printed after it.
 SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-clock check-topmetal2 scan-shift
+SIGNOFF_OWN_LOG = $(FLOW_BUILD)/logs/own_checks.log
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the record check compares.
+SIGNOFF_ARGS ?=
+# Cores that the sign-off run may use for its checks side by side
+SIGNOFF_JOBS ?= 8
 
 signoff: flow-gds
+	@mkdir -p $(dir $(SIGNOFF_OWN_LOG))
 	@status=0; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; \
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) || status=1; \
+	( own=0; \
+	  for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; own=1; }; \
+	  done; \
+	  exit $$own ) > $(SIGNOFF_OWN_LOG) 2>&1 & own_pid=$$!; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(SIGNOFF_OWN_LOG); \
+	grep '^signoff: ' $(SIGNOFF_OWN_LOG); \
 	echo "signoff: own checks and sign-off ended with status $$status"; \
 	exit $$status
 
