@@ -23,24 +23,32 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # Route
-# The detailed router stops after this many iterations, each call. On the first pass (commit cdcfce7) its first four
-# took 110 minutes at fourteen threads and left 4,287 violations, the fifth 13 more for 2,189, falling about 15% an
-# iteration after that; the bound lets a routed, streamed design reach sign-off within one working session.
-# Violations left count as misses.
+# -droute_end_iter names the last iteration, so the router runs iterations 0 to this bound. On commit 43711e8 the
+# five took 127 minutes at fourteen threads and left 1,691 violations (67,582, 38,964, 35,882 and 4,516 before);
+# the bound lets a routed, streamed design reach sign-off within one working session. Violations left count as
+# misses.
 set route_detail_iterations 4
 detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1 \
   -droute_end_iter $route_detail_iterations
 set markers [detailed_route_num_drvs]
 puts "flow: detailed route left $markers violations"
+global_connect
+write_db $build/route_first.odb
+puts "flow: wrote $build/route_first.odb"
 
 # Repair antennas left by the route
-# Diodes go in beside the gates, and only the nets they touch are routed again.
+# Diodes go in beside the gates, and only the nets they touch are routed again. The fill cells come out first:
+# with them in place, no diode found a site (DPL-0036 on all 288, commit 43711e8), and the stage ended without a
+# database. The second route is bounded at two iterations (0 and 1) to bound its time.
 set antenna_nets [check_antennas]
 puts "flow: $antenna_nets nets break the antenna rules after routing"
 if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
+  remove_fillers
   repair_antennas -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement -verbose
   detailed_route -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1 \
-    -droute_end_iter $route_detail_iterations
+    -droute_end_iter 1
   puts "flow: detailed route left [detailed_route_num_drvs] violations after antenna repair"
 }
 
