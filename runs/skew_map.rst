@@ -41,3 +41,49 @@ at each leaf and overshot. Since the error follows the region, the next
 attempt should add delay high in the tree, on the few branches that feed
 the early regions, and measure again after each round. The register skew
 stays a listed miss against the specification's 150 ps.
+
+Gated and free branches, and two tree settings
+----------------------------------------------
+
+The tree database of the flow of commit 0885bb8 (``build/flow/cts.odb``,
+the tree of channel_b_trials.rst, still current) was read at slow with
+placement parasitics, and each core_clk register's clock pin was traced up
+to the clock pin: whether a clock gate lies on the way, and how many
+cells. Arrivals in ns:
+
+==========================  =========  =====  =====  =====
+Registers                   Count      Mean   Least  Most
+==========================  =========  =====  =====  =====
+Behind a clock gate         2,294      2.343  2.037  2.540
+On the free tree            2,353      2.457  2.237  2.933
+12 cells from the pin       5          2.125  2.037  2.166
+13 cells                    527        2.284  2.133  2.463
+14 cells                    942        2.315  2.199  2.540
+15 cells                    576        2.384  2.237  2.431
+16 cells                    2,597      2.459  2.353  2.933
+==========================  =========  =====  =====  =====
+
+The 100 earliest registers are all gated, 12 or 13 cells from the pin, and
+spread over the die. The 100 latest are all on the free tree, 16 cells
+from the pin, and all lie in the east half of channel A (x 1,200 to
+2,067 um, y 215 to 257 um). So two faults add up: the tree builder gives
+the gated branches fewer levels than the free ones (0.11 ns earlier on
+average), and the channel's east half is a further 0.4 ns late.
+
+Two tree settings were tried on the committed placement, each in a build
+folder of its own at four threads, with the tree stage's script otherwise
+unchanged:
+
+===============================================  ==========  ==============
+Trial                                            Skew, slow  SRAM advance
+===============================================  ==========  ==============
+Committed (buffers every 100 um)                 0.778 ns    0.700-0.879 ns
+Tree buffers sg13g2_buf_8, root sg13g2_buf_16    0.892 ns    0.644-0.887 ns
+Buffers every 50 um                              0.778 ns    0.707-0.886 ns
+===============================================  ==========  ==============
+
+Neither helps: the spread follows the tree's levels and the channel, not
+the buffers' strength or spacing. The next attempt should give the gated
+branches the free branches' depth (a delay buffer ahead of each clock gate,
+or the gates built as branches of their own and balanced), and feed the
+east half of channel A from a branch of its own, then measure again.
