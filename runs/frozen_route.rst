@@ -62,5 +62,6 @@ run table is the router's own count.
 Commit 6ea7197 writes ``route_first.odb`` as soon as the route ends,
 removes the fill cells for the antenna repair and places them again
 before the second route, which is bounded at iterations 0 and 1. The route
-stage was started again on that commit at the same thread count; this
-record does not hold its result.
+stage was started again on that commit at the same thread count and
+stopped during pin access, since its five iterations could not end within
+the session; it has no result.
