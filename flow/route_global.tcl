@@ -9,6 +9,8 @@ file mkdir $build/reports
 file delete -force $build/reports/grt_congestion.rpt $build/reports/grt_congestion_design.rpt \
   $build/reports/grt_congestion_timing.rpt
 set summary [open $build/reports/grt.txt w]
+# The repaired database is written only when the first route fits, so none may be left from an earlier run.
+file delete -force $build/grt_repaired.odb
 
 # Report to the summary and the log
 proc note {channel text} {
