@@ -87,3 +87,28 @@ the buffers' strength or spacing. The next attempt should give the gated
 branches the free branches' depth (a delay buffer ahead of each clock gate,
 or the gates built as branches of their own and balanced), and feed the
 east half of channel A from a branch of its own, then measure again.
+
+Buffers ahead of the clock gates
+--------------------------------
+
+The design has seven clock gates (sg13g2_lgcp_1), with 2,294 registers
+behind them. Two more trials, each in a build folder of its own at seven
+threads on the committed placement, put sg13g2_buf_2 cells between the
+tree and each gate's clock pin, right after the tree builder and before
+the rest of the tree stage, which then ran unchanged. The tree stage's
+own figures, before repair:
+
+=========================  ===========  ===========  ==============  ==============
+Trial                      Skew, slow   Skew, fast   Advance, slow   Advance, fast
+=========================  ===========  ===========  ==============  ==============
+Committed                  0.778 ns     0.558 ns     0.700-0.879 ns  0.272-0.426 ns
+One buffer a gate          0.615 ns     0.492 ns     0.652-0.834 ns  0.175-0.373 ns
+Two buffers a gate         0.650 ns     0.509 ns     0.611-0.875 ns  0.165-0.419 ns
+=========================  ===========  ===========  ==============  ==============
+
+One buffer a gate took the earliest arrival at slow from 2.116 to
+2.231 ns and the latest from 2.894 to 2.845 ns; a second one moved the
+earliest back to 2.214 ns and the latest to 2.864 ns, so one level is
+about what the gated branches lack. What is left, 0.615 ns at slow, is
+mostly channel A's east half. These were trials: the flow does not
+insert the buffers, and nothing was routed from them.
