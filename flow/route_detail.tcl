@@ -44,12 +44,15 @@ set antenna_nets [check_antennas]
 puts "flow: $antenna_nets nets break the antenna rules after routing"
 if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   remove_fillers
-  repair_antennas -ratio_margin 30
+  # With -allow_congestion the router's incremental pass keeps going where diodes crowd a channel; what is left
+  # shows as violations of the second route.
+  repair_antennas -ratio_margin 30 -allow_congestion
   filler_placement $fill_cells
   check_placement -verbose
   detailed_route -output_drc $build/reports/route_drc_antenna.rpt -save_guide_updates -verbose 1 \
     -droute_end_iter 1
   puts "flow: detailed route left [detailed_route_num_drvs] violations after antenna repair"
+  puts "flow: [check_antennas] nets break the antenna rules after repair"
 }
 
 # Check supplies and save
