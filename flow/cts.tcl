@@ -46,6 +46,33 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 puts "flow: the trees added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 
+# Delay each clock gate by one buffer
+# The tree builder balances the gated branches coarsely: on commit 6916cb0 the registers behind the clock gates sat
+# one to four levels shallower than the free ones, 0.11 ns earlier on average, and core_clk skew was 0.778 ns at
+# slow. One sg13g2_buf_2 ahead of each gate's clock pin took it to 0.615 ns at slow and 0.492 ns at fast in a trial
+# of this stage; two took it to 0.650 ns. The buffer starts on the gate's site and is legalized with the repairs.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set tree_net [$clock_pin getNet]
+  if {$tree_net eq "NULL"} continue
+  set buffer gate_clock_buffer_$gate_buffers
+  make_instance $buffer sg13g2_buf_2
+  odb::dbNet_create $block gate_clock_$gate_buffers
+  [$block findNet gate_clock_$gate_buffers] setSigType CLOCK
+  disconnect_pin [$tree_net getName] [$inst getName]/CLK
+  connect_pin [$tree_net getName] $buffer/A
+  connect_pin gate_clock_$gate_buffers $buffer/X
+  connect_pin gate_clock_$gate_buffers [$inst getName]/CLK
+  lassign [$inst getLocation] x y
+  set buffer_inst [$block findInst $buffer]
+  $buffer_inst setLocation $x $y
+  $buffer_inst setPlacementStatus PLACED
+  incr gate_buffers
+}
+puts "flow: put a buffer ahead of $gate_buffers clock gates"
+
 # Propagate clocks and budget ports on the tree
 set ::clock_tree_built 1
 read_constraints func

@@ -134,17 +134,9 @@ if {$overflow == 0} {
 
   # Antennas on the new nets are left to the detailed route stage: repair_antennas routes incrementally and stops
   # on congestion (GRT-0232: it stopped a run of this stage, from commit b5422f7, after the second repairs).
-  # The database of commit b5422f7 routed from the start ended at 1 overflow with twenty rounds (and with Metal1 at
-  # 0.45), and at 0 with thirty. In one session a route with the same rounds repeats exactly, so the rounds grow
-  # until the route fits.
-  file delete -force $build/reports/grt_congestion_final.rpt
-  foreach rounds [list [expr {$route_rounds + 10}] [expr {$route_rounds + 20}] [expr {$route_rounds + 40}]] {
-    set overflow [full_route $summary $build/reports/grt_congestion_final.rpt $rounds]
-    note $summary "overflow after the second repairs, full route of $rounds rounds: $overflow"
-    if {$overflow == 0} {
-      break
-    }
-  }
+  # The repaired design is routed in full by the final global route stage, from a fresh load: in this session, full
+  # routes of 30, 40 and 60 rounds ended at 2, 2 and 3 overflow (commit 67a4936), and the fresh route of 30 rounds at
+  # 0 (commit 3e3b8d7). The count here is that of the full route before the second repairs.
   check_antennas -report_file $build/reports/grt_antennas_repaired.txt
 }
 set overflow_file [open $build/reports/grt_overflow.txt w]
