@@ -188,7 +188,27 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_GRT_FINAL_ODB) flow-always
 $(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/route_detail.tcl)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_ROUTE_ODB) flow-always
+# Extraction of the route, and the timing ECO on it
+FLOW_ROUTE_SPEF = $(FLOW_BUILD)/route.spef
+FLOW_ECO_ODB = $(FLOW_BUILD)/eco.odb
+
+.PHONY: flow-eco
+
+flow-eco: $(FLOW_ECO_ODB)
+
+$(FLOW_BUILD)/extract.inputs: $(FLOW_ROUTE_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/extract.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+
+$(FLOW_ROUTE_SPEF): $(FLOW_BUILD)/extract.inputs
+	$(call flow_run,extract,$(FLOW_OPENROAD) flow/extract.tcl)
+
+$(FLOW_BUILD)/eco.inputs: $(FLOW_ROUTE_ODB) $(FLOW_ROUTE_SPEF) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+
+$(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.inputs
+	$(call flow_run,eco,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_ECO_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs

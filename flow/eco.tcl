@@ -1,0 +1,122 @@
+# Brume-CFG timing ECO
+
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage route {slow fast}
+set block [ord::get_db_block]
+file mkdir $build/reports
+set summary [open $build/reports/eco.txt w]
+
+# Report to the summary and the log
+proc note {channel text} {
+  puts $channel $text
+  puts "flow: $text"
+}
+
+# Read the route's parasitics
+# One extraction serves both corners here. Sign-off extracts each corner on its own.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
+
+# Report slack at both corners
+proc report_slack {label} {
+  global summary
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1]
+      set wns [tcl::mathfunc::min {*}[lmap path $worst {$path slack}]]
+      set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+      note $summary [format "%s, %s: %s WNS %.3f ns, TNS %.3f ns" $label $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
+    }
+  }
+}
+report_slack "route, extracted"
+
+# Record each net's pins with their cells' masters and places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Record each cell's master
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Take the fill out and start the incremental route
+remove_fillers
+set pins_before [net_pins]
+set masters_before [cell_masters]
+global_route -start_incremental
+
+# Repair setup, then hold with the test pins free
+# The test pins are freed as in the earlier stages, so that the scan paths get hold repair too.
+repair_timing -setup -verbose
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -verbose
+read_constraints func
+
+# Legalize the new and resized cells only
+# Every other cell is locked, so that its wires stay valid.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr moved
+  }
+}
+note $summary "repairs added or resized $moved cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or moved
+set unrouted 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr unrouted
+}
+note $summary "repairs touched $unrouted nets"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Fill and route the touched nets
+# The bound keeps the router's passes over the whole die, which every ECO reruns, within the session.
+filler_placement $fill_cells
+check_placement -verbose
+detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 2
+note $summary "detailed route left [detailed_route_num_drvs] violations"
+
+# Check supplies and save
+global_connect
+check_supply_pins
+close $summary
+save_stage eco
