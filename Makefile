@@ -32,7 +32,7 @@ test: model-test reset-x mutants flow-place early check-floorplan
 # Build the layout and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after
 # another beside the sign-off run, and their log is printed after it.
-SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-clock check-topmetal2 scan-shift
+SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-clock check-topmetal2 scan-shift scan-pulse
 SIGNOFF_OWN_LOG = $(FLOW_BUILD)/logs/own_checks.log
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the record check compares.
 SIGNOFF_ARGS ?=
@@ -100,7 +100,11 @@ $(POWER_TOML): $(POWER_ODB) scripts/power_sources.tcl
 # Run the scan shift simulation on a netlist with stitched chains
 NETLIST ?= $(FLOW_BUILD)/final.v
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-pulse
 
 scan-shift:
 	tests/scan/run.sh $(NETLIST)
+
+# Run the bench's one-edge test mode check, which the sign-off bench leaves out
+scan-pulse:
+	tests/scanpulse/run.sh

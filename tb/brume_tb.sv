@@ -224,6 +224,16 @@ module brume_tb;
   // Scan inputs
   bit scan_toggle = 1'b0;
 
+  // One-edge test-mode pulses
+  logic test_pulse_request = 1'b0;
+  bit pulse_watch = 1'b0;
+  string pulse_phase = "";
+  realtime pulse_rise_time = 0.0;
+  int pulse_edges = 0;
+  int pulse_idle_edges = 0;
+  int pulse_ready_edges = 0;
+  int pulse_taken = 0;
+
   // Watchdog
   realtime watchdog_ns = 1.0e6;
   bit watchdog_armed = 1'b0;
@@ -1833,6 +1843,109 @@ module brume_tb;
         fail($sformatf("%s: %0d fuse reads, expected %0d", what, fuse_reads, reads + 1));
     endtask
 
+    // Enter test mode in each core cycle around a segment's verdict
+    // One step sets the scan lock in the cycle where the segment verifies, before its first beat is offered.
+    // No beat may be offered under the lock, so that slot must not start sending, which a single edge of test
+    // mode shows. With a longer test mode the state is read while test_mode is 1 and must not move after it.
+    static task automatic sweep_scan_entry(input int first_delay, input int last_delay, input bit read_in_test);
+      logic [31:0] status_test;
+      logic [31:0] frames_test;
+      logic [31:0] verified_test;
+      logic [31:0] status;
+      logic [31:0] frames_before;
+      logic [2:0] state;
+      string what;
+      string length;
+      int segment;
+      int reads;
+      int waited;
+      bit offered;
+      int outcomes [0:4];
+      for (int i = 0; i < 5; i++)
+        outcomes[i] = 0;
+      length = read_in_test ? "while STATUS is read" : "for one edge";
+      host_verbose = 1'b0;
+      note($sformatf("test mode %s, entered %0d to %0d core cycles after a segment's last tag word", length,
+                     first_delay, last_delay));
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        segment = delay % segment_total;
+        what = $sformatf("test mode %s, %0d cycles after segment %0d", length, delay, segment);
+        reads = fuse_reads;
+        repeat (24) @(posedge hclk);
+        read_register(ADDRESS_FRAMES, frames_before);
+
+        // Send one segment and enter test mode a set number of cycles after its last word
+        ready_mode = READY_LOW;
+        host_send(segment, segment);
+        waited = 0;
+        while (segment_state[segment] == UNSENT && waited < 20000) begin
+          @(posedge core_clk);
+          waited = waited + 1;
+        end
+        if (segment_state[segment] == UNSENT)
+          fail($sformatf("%s: the segment was not taken", what));
+        repeat (delay) @(posedge core_clk);
+        #0.1;
+        offered = fw_valid;
+
+        // Hold the port in reset over a one-edge test mode
+        // With the port open, cfg_ready returns for up to two cfg_clk cycles after test_mode falls, until
+        // the lock reaches the port domain, and words are taken under the lock. The interface forbids that,
+        // and the scanpulse run checks it.
+        if (!read_in_test)
+          assert_cfg_reset();
+        test_mode_request = 1'b1;
+
+        // Read the state that test mode froze, or leave after one edge
+        if (read_in_test) begin
+          repeat (24) @(posedge hclk);
+          read_status(status_test);
+          read_register(ADDRESS_FRAMES, frames_test);
+          read_register(ADDRESS_VERIFIED, verified_test);
+          test_mode_request = 1'b0;
+        end else begin
+          @(posedge core_clk);
+          test_mode_request = 1'b0;
+          #(minimum_reset());
+          release_cfg_reset();
+        end
+
+        // Raise fw_ready under the scan lock
+        ready_mode = READY_HIGH;
+        repeat (400) @(posedge core_clk);
+        repeat (24) @(posedge hclk);
+        read_status(status);
+        state = 3'd0;
+        for (int slot = 0; slot < 4; slot++)
+          if (status[16 + 3 * slot +: 3] != 3'd0)
+            state = status[16 + 3 * slot +: 3];
+        if (state <= 3'd4)
+          outcomes[state] += 1;
+        if ((status & SCAN_LOCK) == 0)
+          fail($sformatf("%s: STATUS %s without the scan lock", what, status_text(status)));
+        if (state == 3'd4 && !offered)
+          fail($sformatf("%s: the slot is sending with no beat offered: %s", what, status_text(status)));
+        if (read_in_test && (status & SLOT_BITS) != (status_test & SLOT_BITS))
+          fail($sformatf("%s: slot states moved under the scan lock from %s to %s", what, status_text(status_test),
+                         status_text(status)));
+        expect_counters({what, ", under the scan lock"}, read_in_test ? int'(verified_test) : -1, int'(frames_before),
+                        -1);
+        if (read_in_test && frames_test != frames_before)
+          fail($sformatf("%s: FRAME_COUNT %0d in test mode, %0d before", what, frames_test, frames_before));
+
+        // Leave the lock and resend the segment whole
+        pulse_core_reset(minimum_reset());
+        pulse_cfg_reset(minimum_reset());
+        wait_written({what, ", resent after the scan lock"}, 20000);
+        expect_counters({what, ", resent after the scan lock"}, 1, segment_frames[segment], 1);
+        if (fuse_reads != reads + 1)
+          fail($sformatf("%s: %0d fuse reads, expected %0d", what, fuse_reads, reads + 1));
+      end
+      note($sformatf("test mode %s: slots complete %0d, verified %0d, sending %0d under the scan lock", length,
+                     outcomes[2], outcomes[3], outcomes[4]));
+      host_verbose = 1'b1;
+    endtask
+
     // Scan entry and exit
     static task automatic run_scan();
       realtime saved_core;
@@ -1916,6 +2029,155 @@ module brume_tb;
       hold_across_scan_lock(0, 1, 0);
       hold_across_scan_lock(2, 3, 2);
       hold_across_scan_lock(4, 4, 3);
+      sweep_scan_entry(10, 22, 1'b0);
+      sweep_scan_entry(10, 22, 1'b1);
+    endtask
+
+    // Check one cfg_clk edge from test_mode rising to core_rst_n
+    static function automatic void pulse_edge(bit valid, bit ready, bit test);
+      pulse_edges = pulse_edges + 1;
+      if (!valid)
+        pulse_idle_edges = pulse_idle_edges + 1;
+      if (ready) begin
+        pulse_ready_edges = pulse_ready_edges + 1;
+        if (valid)
+          pulse_taken = pulse_taken + 1;
+        fail($sformatf("%s: cfg_ready is 1 at cfg_clk edge %0d, %0.3f ns after test_mode rose, test_mode %0b%s",
+                       pulse_phase, pulse_edges, $realtime - pulse_rise_time, test, valid ? ", word taken" : ""));
+      end
+    endfunction
+
+    // Wait for the key, H and an open port after the resets
+    static task automatic wait_port_open(input string what, input int reads);
+      longint earlier;
+      int waited;
+      earlier = words_accepted;
+      waited = 0;
+      while ((fuse_reads == reads || words_accepted == earlier) && waited < 4000) begin
+        @(posedge cfg_clk);
+        waited = waited + 1;
+      end
+      if (fuse_reads != reads + 1 || words_accepted == earlier)
+        fail($sformatf("%s: %0d fuse reads and %0d words taken after the resets", what, fuse_reads - reads,
+                       words_accepted - earlier));
+    endtask
+
+    // Raise test_mode for exactly one core_clk rising edge with the port open
+    // The pulse is one core period long and starts clear of every core_clk and cfg_clk edge, so it holds
+    // exactly one rising core_clk edge. Every cfg_clk edge is checked from the rise until core_rst_n.
+    static task automatic scan_pulse(input string what, output bit failed, output bit offered);
+      logic [31:0] status;
+      int ready_before;
+      int taken_before;
+      while (near_edge(core_edge, core_period) || near_edge(cfg_edge, cfg_period))
+        #0.05;
+      pulse_phase = $sformatf("%s, test_mode rose %0.3f ns after cfg_clk", what, $realtime - cfg_edge);
+      if (cfg_edge - last_accept_time > 0.001 || !cfg_valid)
+        fail($sformatf("%s: no word was taken at the cfg_clk edge before test_mode rose", pulse_phase));
+      offered = fw_valid;
+      ready_before = pulse_ready_edges;
+      taken_before = pulse_taken;
+
+      // Pulse test_mode
+      pulse_rise_time = $realtime;
+      pulse_edges = 0;
+      pulse_idle_edges = 0;
+      pulse_watch = 1'b1;
+      test_pulse_request = 1'b1;
+      #(core_period);
+      test_pulse_request = 1'b0;
+      if (!scan_lock_model)
+        fail($sformatf("%s: no core_clk rising edge in test mode", pulse_phase));
+
+      // Read the scan lock once the snapshot has been renewed
+      repeat (24) @(posedge hclk);
+      read_status(status);
+      if ((status & SCAN_LOCK) == 0)
+        fail($sformatf("%s: STATUS %s without the scan lock", pulse_phase, status_text(status)));
+
+      // Leave test mode
+      wait_clear_of_edges();
+      pulse_watch = 1'b0;
+      if (pulse_idle_edges != 0)
+        fail($sformatf("%s: the host offered no word at %0d of %0d cfg_clk edges", pulse_phase, pulse_idle_edges,
+                       pulse_edges));
+      failed = pulse_ready_edges != ready_before;
+      note($sformatf("%s: %0d cfg_clk edges checked, cfg_ready 1 at %0d, %0d words taken", pulse_phase,
+                     pulse_edges, pulse_ready_edges - ready_before, pulse_taken - taken_before));
+      pulse_core_reset(minimum_reset());
+      pulse_cfg_reset(minimum_reset());
+    endtask
+
+    // One-edge test mode with the port open
+    static task automatic run_scanpulse();
+      string what;
+      int phases;
+      int failing;
+      int offered_count;
+      int reads;
+      int steps;
+      int waited;
+      bit failed;
+      bit offered;
+      nominal_clocks();
+      load_case("small");
+      ready_mode = READY_LOW;
+      host_verbose = 1'b0;
+      host_send(0, segment_total - 1);
+      phases = 0;
+      failing = 0;
+      reads = fuse_reads;
+      power_on(0.0);
+
+      // Sweep the pulse over one cfg_clk period
+      steps = 32;
+      note($sformatf("test mode pulsed at %0d phases over one cfg_clk period", steps));
+      for (int step = 0; step < steps; step++) begin
+        what = $sformatf("phase %0d", step);
+        wait_port_open(what, reads);
+        repeat (4) @(posedge cfg_clk);
+        #(0.1 + step * cfg_period / steps);
+        reads = fuse_reads;
+        scan_pulse(what, failed, offered);
+        phases = phases + 1;
+        failing = failing + int'(failed);
+        host_send(0, segment_total - 1);
+      end
+
+      // Sweep the pulse over the verdict of a one-frame segment
+      // The writer is held off, so the first beat of segment 0 is offered from its verdict on.
+      offered_count = 0;
+      note("test mode pulsed in each core cycle from 10 to 24 cycles after the last tag word of segment 0");
+      for (int delay = 10; delay <= 24; delay++) begin
+        what = $sformatf("%0d core cycles after segment 0", delay);
+        wait_port_open(what, reads);
+        waited = 0;
+        while (segment_state[0] == UNSENT && waited < 20000) begin
+          @(posedge core_clk);
+          waited = waited + 1;
+        end
+        if (segment_state[0] == UNSENT)
+          fail($sformatf("%s: segment 0 was not taken", what));
+        repeat (delay) @(posedge core_clk);
+        #(core_period / 4.0);
+        reads = fuse_reads;
+        scan_pulse(what, failed, offered);
+        phases = phases + 1;
+        failing = failing + int'(failed);
+        offered_count = offered_count + int'(offered);
+        host_send(0, segment_total - 1);
+      end
+      note($sformatf("first beat of segment 0 offered before test_mode rose in %0d of 15 verdict phases",
+                     offered_count));
+      note($sformatf("%0d of %0d phases failed, cfg_ready 1 at %0d cfg_clk edges, %0d words taken under the scan lock",
+                     failing, phases, pulse_ready_edges, pulse_taken));
+
+      // Check a working block after the last pulse
+      host_verbose = 1'b1;
+      ready_mode = READY_HIGH;
+      wait_written("after the pulses", 20000);
+      expect_counters("after the pulses", segment_total, segment_total, segment_total);
+      expect_status("after the pulses", ALL_BITS, READY_STATE);
     endtask
 
     // Port clock faster than half the core clock
@@ -1983,9 +2245,9 @@ module brume_tb;
     hready_value = hready_value_request;
   end
 
-  // Change test_mode between rising core_clk edges
-  always @(negedge core_clk)
-    test_mode = test_mode_request;
+  // Change test_mode between rising core_clk edges, or at once for a timed pulse
+  always @(negedge core_clk or posedge test_pulse_request or negedge test_pulse_request)
+    test_mode = test_mode_request || test_pulse_request;
 
   // Generate the three clocks, with periods that a run may change
   initial begin : core_clock
@@ -2200,6 +2462,12 @@ module brume_tb;
     previous_test_mode_core = test_mode;
   end
 
+  // Watch the port through a test-mode pulse
+  always @(posedge cfg_clk) begin
+    if (checks_enabled && pulse_watch)
+      Bench::pulse_edge(cfg_valid, cfg_ready, test_mode);
+  end
+
   // Note when test mode begins
   always @(posedge test_mode)
     test_mode_time = $realtime;
@@ -2260,6 +2528,7 @@ module brume_tb;
       "resetsweep": Bench::run_resetsweep();
       "ahb": Bench::run_ahb();
       "scan": Bench::run_scan();
+      "scanpulse": Bench::run_scanpulse();
       "fastcfg": Bench::run_fastcfg();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
