@@ -109,10 +109,12 @@ note $summary "repairs touched $unrouted nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Fill and route the touched nets
-# The bound keeps the router's passes over the whole die, which every ECO reruns, within the session.
+# The router also works again on every violation that the route stage left. On the route of commit fb6652f its
+# passes after the antenna repair took about two minutes each, and two of them left 5,478 violations, against
+# 1,666 before the repair, so this route runs seven (iterations 0 to 6).
 filler_placement $fill_cells
 check_placement -verbose
-detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 2
+detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 6
 note $summary "detailed route left [detailed_route_num_drvs] violations"
 
 # Check supplies and save
