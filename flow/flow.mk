@@ -229,6 +229,9 @@ $(FLOW_FINAL_PICTURE): $(FLOW_BUILD)/final_picture.inputs
 
 # Stream the GDS from the final DEF with the kit's cell and SRAM layouts
 # The technology file is written with absolute LEF paths, since KLayout reads relative ones from the DEF's folder.
+# The kit's SRAM layouts hold eight bit-kit cells that are empty by design, and the stream stops on an empty cell
+# unless it is named (the platform names the same eight).
+FLOW_GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(FLOW_BUILD)/gds.inputs: $(FLOW_FINAL_ODB) flow-always
 	$(call flow_inputs,$(FLOW_BUILD)/final.def $(FLOW_PLATFORM)/sg13g2.lyt)
 
@@ -236,6 +239,6 @@ $(FLOW_FINAL_GDS): $(FLOW_BUILD)/gds.inputs
 	$(call flow_run,gds_tech,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(abspath $(FLOW_BUILD))/klayout.lyt \
 	  --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_BUILD)) --map-files $(FLOW_PLATFORM)/sg13g2.map)
-	$(call flow_run,gds,klayout -zz -rd design_name=brume -rd in_def=$(FLOW_BUILD)/final.def \
+	$(call flow_run,gds,GDS_ALLOW_EMPTY='$(FLOW_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=brume -rd in_def=$(FLOW_BUILD)/final.def \
 	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(abspath $(FLOW_BUILD))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py)

@@ -44,6 +44,8 @@ grt_full_route, b5422f7     global rt.  -1.545    -20.591   -0.159     1        
 grt_full_route, 67a4936     global rt.  -1.182    -9.722    -0.190     3         -      n/a
 grt_full_route, 3e3b8d7     global rt.  -0.074    -0.106    -0.256     0         -      n/a
 frozen_route, 43711e8       detail rt.  -         -         -          -         1,691  -
+base_route, b8b8ead         global rt.  -0.111    -0.133    -0.209     0         -      n/a
+base_route, b8b8ead         detail rt.  -         -         -          -         5,478  -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
