@@ -39,6 +39,7 @@ define flow_run
 	@set -o pipefail; start=$$(date +%s); \
 	$(FLOW_ENV) $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log; status=$$?; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s, exit status $$status" | tee -a $(FLOW_BUILD)/logs/$(1).log; \
+	[ $$status -eq 0 ] || rm -f $@; \
 	exit $$status
 endef
 
