@@ -5,7 +5,8 @@ Each row is a run that decided something. Timing is setup at the slow
 corner with placement parasitics and ideal clocks, hold likewise, and
 overflow is global routing after five rip-up rounds, unless the notes
 below say otherwise. The DRC column counts the detailed router's own
-violations; no run has reached a DRC deck yet. The first two placements ran
+violations, except in the sign-off row, where it counts the errors of
+the kit's DRC deck. The first two placements ran
 in the estimate's outline of 2,070 by 1,380 um, and place_grown_outline in
 the outline of 2,177.28 by 1,451.52 um.
 
@@ -46,6 +47,8 @@ grt_full_route, 3e3b8d7     global rt.  -0.074    -0.106    -0.256     0        
 frozen_route, 43711e8       detail rt.  -         -         -          -         1,691  -
 base_route, b8b8ead         global rt.  -0.111    -0.133    -0.209     0         -      n/a
 base_route, b8b8ead         detail rt.  -         -         -          -         5,478  -
+base_signoff, ECO d2fcd7a   ECO         -         -         -          -         602    -
+base_signoff, 06e26fb       sign-off    -0.647    -8.449    +0.065     -         81     1,005,372
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -61,13 +64,21 @@ after hold repair, before the stage's slack report; the row of commit
 the rows of grt_full_route have slack on the stage's last full route. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
 
+The sign-off row has extracted parasitics at each corner alone, as
+sign-off times them; its hold is the worst over every corner and mode.
+
 Synthesis areas leave out the synthesis buffers, which the floorplan
 removes. Placement areas hold every cell after placement: scan flops, tie
 cells and repair buffers.
 
-The pictures place_two_engines.png, place_one_engine.png and
+base_final.png shows the routed base of commit 06e26fb, written by
+flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
 keep-out in the south-west corner. cts_sram_advance.png is written by
 flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
+
+signoff.csv is written by the sign-off command itself, from ``make signoff
+SIGNOFF_ARGS=--record`` (commit 06e26fb), and its record check compares
+later runs with it.
