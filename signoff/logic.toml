@@ -106,7 +106,7 @@ reason = "Weakness: the synchronized core reset also clears cfg_ready_q on cfg_c
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_control.scan_lock_noscan"]
-modes = ["func"]
+modes = ["func", "shift"]
 stages = 2
 reason = "The scan lock reaches the cfg_ready output only through a two-stage synchronizer on cfg_clk. Its stages stay off the scan chains, so that they still hold the lock at scan exit while the port registers hold shifted values."
 
