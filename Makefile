@@ -27,7 +27,7 @@ reset-x:
 	tests/xprop/run.sh
 
 # Run the short test suite of CI
-test: model-test reset-x mutants flow-place early check-floorplan
+test: model-test reset-x mutants scan-pulse flow-place early check-floorplan
 
 # Build the layout and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after

@@ -104,9 +104,11 @@ module brume_input (
   // Register the port pins
   // cfg_ready also clears at once with the core reset, so that no word is
   // taken while the core is in reset. Both resets release with the register
-  // already at 0.
+  // already at 0. The core's scan lock closes the port at once too: through
+  // the synchronizer alone, a test mode of one core_clk edge left cfg_ready
+  // high for up to two cfg_clk edges under the lock.
   assign ready_reset_n = cfg_reset_n && rst_n;
-  assign cfg_ready     = cfg_ready_q && !test_mode && !lock_stage2_noscan;
+  assign cfg_ready     = cfg_ready_q && !test_mode && !scan_lock && !lock_stage2_noscan;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
