@@ -131,7 +131,8 @@ Seed   Phases failing  Words taken under the lock
 
 These ran with ``+max_errors=100000``. On a scratch copy of the RTL in which
 ``cfg_ready`` is also gated by the core-domain lock itself, every seed
-passes. The miss stands in signoff/pending as ``brume_scan_pulse``.
+passes. Commit 1421766 makes that change in the RTL, and the run then
+passes and joins ``make test``.
 
 A probe also showed that the frame writer loads a segment's first beat into
 its output register before the verdict, so unauthenticated plaintext and its
