@@ -130,9 +130,39 @@ The routed tree's skew is thus 0.12 ns worse than the tree stage's
 placement estimate of 0.615 ns, and sign-off's clocks check reads 0.699 ns
 of skew over its clock pins.
 
+Second ECO round, with repair_design (trial)
+--------------------------------------------
+
+A copy of the ECO stage with ``repair_design`` ahead of the setup repair
+ran on the final database of this run, in a scratch build folder, at eight
+threads, followed by the final stage, the stream (exit status 0 with the
+bit-kit cells named) and ``signoff run --only
+slack,electrical,clocks,routing,antenna``. Its own extraction read setup
+at -0.295 ns, against sign-off's -0.647 ns: the ECO reads the nominal
+extraction, while sign-off's slow corner takes 1.12 times its capacitance.
+``repair_design`` found 45 slew, 22 fanout and 66 capacitance violations
+and inserted 33 buffers in 128 nets; the router then went from 2,322 to 394
+violations in 44 minutes. Sign-off judged it worse:
+
+==========================  ====================  ====================
+Check                       ECO of this run       Second round (trial)
+==========================  ====================  ====================
+Setup at slow               -0.647 ns, 49 ends    -1.755 ns, 93 ends
+Slew over at slow           194 pins, 5.036 ns    186 pins, 6.02 ns
+Capacitance over at slow    90 pins, 556.7 fF     89 pins, 844.2 fF
+Clock slew at typical       440 ps, 52 pins       429 ps, 50 pins
+Antenna nets                9                     15
+Router violations           602                   394
+==========================  ====================  ====================
+
+The new buffers (``fanout32132``, ``fanout32267`` and others, buf_1 and
+buf_2) each drive about 333 fF in the worst path, so they ended far from
+the loads that they were meant to split: with every other cell locked,
+legalization moved new cells up to 272 um (263 um in the first round).
+The change was not taken into the flow. A repair on sign-off's corner
+capacitance, and new cells placed where there is room, come first.
+
 What was not done
 -----------------
 
-The ECO ran one round. A second round with ``repair_design`` for the long
-nets, and more router passes, was not run in this session. No run has yet
-checked the RTL of commit 1421766 through layout.
+No run has yet checked the RTL of commit 1421766 through layout.
