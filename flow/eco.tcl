@@ -109,7 +109,7 @@ note $summary "repairs touched $unrouted nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Fill and route the touched nets
-# The router also works again on every violation that the route stage left. On the route of commit fb6652f its
+# The router also works again on every violation that the route stage left. On the route of commit b8b8ead its
 # passes after the antenna repair took about two minutes each, and two of them left 5,478 violations, against
 # 1,666 before the repair, so this route runs seven (iterations 0 to 6).
 filler_placement $fill_cells
