@@ -140,6 +140,7 @@ bit-kit cells named) and ``signoff run --only
 slack,electrical,clocks,routing,antenna``. Its own extraction read setup
 at -0.295 ns, against sign-off's -0.647 ns: the ECO reads the nominal
 extraction, while sign-off's slow corner takes 1.12 times its capacitance.
+The routing check's figures also come from that partial run.
 ``repair_design`` found 45 slew, 22 fanout and 66 capacitance violations
 and inserted 33 buffers in 128 nets; the router then went from 2,322 to 394
 violations in 44 minutes. Sign-off judged it worse:
@@ -153,6 +154,7 @@ Capacitance over at slow    90 pins, 556.7 fF     89 pins, 844.2 fF
 Clock slew at typical       440 ps, 52 pins       429 ps, 50 pins
 Antenna nets                9                     15
 Router violations           602                   394
+Routing rule markers        576, 240 shorts       379, 127 shorts
 ==========================  ====================  ====================
 
 The new buffers (``fanout32132``, ``fanout32267`` and others, buf_1 and
