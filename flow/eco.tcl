@@ -14,11 +14,25 @@ proc note {channel text} {
   puts "flow: $text"
 }
 
-# Read the route's parasitics
-# One extraction serves both corners here. Sign-off extracts each corner on its own.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+# Read the route's parasitics at each corner's scale
+# Sign-off extracts the same nominal parasitics and scales the capacitance for each corner: on commit 06e26fb its
+# slow SPEF stated *C_UNIT 1.12 PF and its fast one 0.88 PF, and its setup at slow read -0.647 ns where this stage,
+# on the nominal extraction, had read -0.295 ns. So the stage reads copies of the route's extraction in those units.
+set spef_scale {slow 1.12 fast 0.88}
+set spef_file [open $build/route.spef]
+set spef_text [read $spef_file]
+close $spef_file
+if {[regexp -all -line {^\*C_UNIT 1 PF$} $spef_text] != 1} {
+  utl::error FLW 100 "$build/route.spef does not state its capacitance unit as 1 PF on one line"
 }
+dict for {corner scale} $spef_scale {
+  set copy [open $build/eco_$corner.spef w]
+  puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $scale PF"]
+  close $copy
+  read_spef -corner $corner $build/eco_$corner.spef
+  note $summary "read the route's extraction at $corner with capacitance scaled by $scale"
+}
+unset spef_text
 
 # Report slack at both corners
 proc report_slack {label} {
@@ -116,6 +130,24 @@ filler_placement $fill_cells
 check_placement -verbose
 detailed_route -output_drc $build/reports/eco_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 6
 note $summary "detailed route left [detailed_route_num_drvs] violations"
+
+# Repair antennas that the routes left
+# On commit 06e26fb the route stage's repair left 9 nets over the ratio, up to 280.51, which the ECO's route did not
+# look at. Diodes go in beside them and the router works on them and on its leftovers for five more passes.
+set antenna_nets [check_antennas]
+note $summary "$antenna_nets nets break the antenna rules after the ECO's route"
+if {![string is integer -strict $antenna_nets]} {
+  utl::error FLW 101 "check_antennas returned $antenna_nets"
+}
+if {$antenna_nets > 0} {
+  remove_fillers
+  repair_antennas -ratio_margin 30 -allow_congestion
+  filler_placement $fill_cells
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco_drc_antenna.rpt -save_guide_updates -verbose 1 -droute_end_iter 4
+  note $summary "detailed route left [detailed_route_num_drvs] violations after antenna repair"
+  note $summary "[check_antennas] nets break the antenna rules after repair"
+}
 
 # Check supplies and save
 global_connect

@@ -10,9 +10,50 @@ load_stage pdn
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+# Leave room at the bank's north-west corner
+# Clock and repair buffers that the later stages add over the bank are legalized to its nearest free sites, and on
+# commit 06e26fb they took the square of 100 um at the bank's north-west corner from 66% of its area at placement to
+# 83% (25 sg13g2_buf_16 of the trees, 31 sg13g2_buf_8 of repair), where the router left 388 of its 602 violations
+# after the ECO. A partial blockage holds the global placer to 45% there, so that those buffers find room. The
+# legalizer takes any blockage as a full one (with it kept, a trial of this stage left the square empty), so the
+# blockage is taken out again before legalization.
+set bank_x0 ""
+set bank_y1 ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {staging.slot*.low.memory} [$inst getName]] &&
+      ![string match {staging.slot*.high.memory} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x [expr {[$box xMin] / double($dbu)}]
+  set y [expr {[$box yMax] / double($dbu)}]
+  if {$bank_x0 eq "" || $x < $bank_x0} { set bank_x0 $x }
+  if {$bank_y1 eq "" || $y > $bank_y1} { set bank_y1 $y }
+}
+if {$bank_x0 eq ""} {
+  utl::error FLW 90 "no staging bank SRAM found"
+}
+set corner_box [list [expr {$bank_x0 - 90}] [expr {$bank_y1 - 40}] [expr {$bank_x0 + 40}] [expr {$bank_y1 + 80}]]
+create_blockage -region $corner_box -max_density 45
+set corner_blockage [lindex [[ord::get_db_block] getBlockages] end]
+puts "flow: partial blockage at 45% over the bank's north-west corner, $corner_box um"
+
 # Place globally
 puts "flow: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $corner_blockage
+set corner_area 0.0
+set dbu [[ord::get_db_block] getDefUnits]
+lassign $corner_box corner_x0 corner_y0 corner_x1 corner_y1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < $corner_x0 || $x > $corner_x1 || $y < $corner_y0 || $y > $corner_y1} continue
+  set corner_area [expr {$corner_area + [$box getDX] * double([$box getDY]) / $dbu / $dbu}]
+}
+puts [format "flow: global placement put %.1f%% of the bank's north-west corner under cells" \
+  [expr {100 * $corner_area / (($corner_x1 - $corner_x0) * ($corner_y1 - $corner_y0))}]]
 
 # Stitch scan chains by location
 source flow/stitch.tcl

@@ -63,9 +63,13 @@ note $summary "global route overflow: $overflow"
 
 # Repair with route parasitics
 # Only a route that fits is worth repairing. Hold is repaired with the test pins free, as in the tree stage.
+# Routed nets came out longer than their global routes: on commit 06e26fb sign-off found capacitance over the limit
+# at 90 pins (556.7 fF at worst against 300) and slew over at 194, mostly flop outputs into the bank's channels. So
+# slew and capacitance are repaired here with 30% to spare.
+set design_margin 30
 if {$overflow == 0} {
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
   global_route -start_incremental
   detailed_placement
   utl::teeStringBegin
@@ -120,7 +124,7 @@ if {$overflow == 0} {
   set overflow [full_route $summary $build/reports/grt_congestion_repaired.rpt $route_rounds]
   note $summary "overflow after repair, full route: $overflow"
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
   repair_timing -setup -verbose
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
