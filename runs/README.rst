@@ -49,6 +49,7 @@ base_route, b8b8ead         global rt.  -0.111    -0.133    -0.209     0        
 base_route, b8b8ead         detail rt.  -         -         -          -         5,478  -
 base_signoff, ECO d2fcd7a   ECO         -         -         -          -         602    -
 base_signoff, 06e26fb       sign-off    -0.647    -8.449    +0.065     -         81     1,005,372
+clock_balance_trial         clock tree  -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -63,6 +64,9 @@ after hold repair, before the stage's slack report; the row of commit
 00544c9 has slack from placement, since no route was left after repair;
 the rows of grt_full_route have slack on the stage's last full route. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
+
+The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
+at slow), from the tree stage's own report.
 
 The sign-off row has extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.
