@@ -80,9 +80,14 @@ set pins_before [net_pins]
 set masters_before [cell_masters]
 global_route -start_incremental
 
-# Repair setup, then hold with the test pins free
-# The test pins are freed as in the earlier stages, so that the scan paths get hold repair too.
-repair_timing -setup -verbose
+# Repair by sizing and pin swaps
+# On the route of commit 6e785cf the resizer stopped before its first move on a net whose global route reaches only
+# one of its three loads (RSZ-0074), with the guides that the route stage saved and with a fresh global route alike.
+# Marking the net dont_touch only moved the stop to one of its pins (ODB-0372), and a second repair without
+# buffering, after the stopped one, crashed, as did a first one without buffering, in buffer removal (a segmentation
+# fault under UnbufferMove). So setup is repaired by sizing and pin swaps alone. Hold is repaired with the test pins
+# free, as in the earlier stages, so that the scan paths get hold repair too.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
