@@ -50,6 +50,10 @@ base_route, b8b8ead         detail rt.  -         -         -          -        
 base_signoff, ECO d2fcd7a   ECO         -         -         -          -         602    -
 base_signoff, 06e26fb       sign-off    -0.647    -8.449    +0.065     -         81     1,005,372
 clock_balance_trial         clock tree  -         -         -          -         -      -
+lock_fix_signoff, 6e785cf   global rt.  -0.389    -0.389    -0.237     0         -      n/a
+lock_fix_signoff, 6e785cf   detail rt.  -         -         -          -         4,170  -
+lock_fix_signoff, ECO       ECO         -0.369    -0.8      -          -         156    -
+lock_fix_signoff, d1cb7a3   sign-off    -0.185    -0.404    +0.037     -         20     999,143
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -68,14 +72,20 @@ the worse of the two corners (the fast one in every such row).
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report.
 
-The sign-off row has extracted parasitics at each corner alone, as
+The ECO row of lock_fix_signoff gives the ECO's own setup at slow after
+its repair, on the route's extraction with sign-off's capacitance scaling.
+Its sign-off row's setup leaves out the output port ``cfg_ready``, which
+misses by 0.356 ns.
+
+The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.
 
 Synthesis areas leave out the synthesis buffers, which the floorplan
 removes. Placement areas hold every cell after placement: scan flops, tie
 cells and repair buffers.
 
-base_final.png shows the routed base of commit 06e26fb, written by
+base_final.png shows the routed base of commit 06e26fb, and
+lock_fix_final.png the routed design of commit d1cb7a3, both written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -84,5 +94,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit 06e26fb), and its record check compares
+SIGNOFF_ARGS=--record`` (commit d1cb7a3), and its record check compares
 later runs with it.
