@@ -103,7 +103,6 @@ module brume_frame_writer (
     logic         out_full_next;
     logic [1:0]   out_slot_next;
     logic         out_first_next;
-    logic         held;
     logic         fw_valid_next;
     logic         offer_new;
 
@@ -278,30 +277,53 @@ module brume_frame_writer (
     end
 
     // Choose the next beat for the output register
-    always_comb begin
-        held = fw_valid_q & ~take;
-        if (discard) begin
-            out_full_next = held;
-            out_slot_next = out_slot_q;
-            out_first_next = out_first_q;
-        end else if (pop) begin
-            out_full_next = 1'b1;
-            out_slot_next = buffer_slot_q[head_q];
-            out_first_next = buffer_first_q[head_q];
-        end else if (out_free) begin
-            out_full_next = incoming;
-            out_slot_next = capture_slot_q;
-            out_first_next = capture_first_q;
-        end else begin
-            out_full_next = 1'b1;
-            out_slot_next = out_slot_q;
-            out_first_next = out_first_q;
+    // fw_ready arrives late at the pin. The next beat is chosen from registers
+    // alone for a beat taken and for one kept, and the take selects between
+    // the two choices in front of the registers.
+    for (genvar taken_choice = 0; taken_choice < 2; taken_choice++) begin : choice
+        logic       taken;
+        logic       held;
+        logic       free;
+        logic       from_buffer;
+        logic       full;
+        logic [1:0] slot;
+        logic       first;
+        logic       valid;
+
+        assign taken = taken_choice != 0;
+        assign held = fw_valid_q & ~taken;
+        assign free = ~out_full_q | taken;
+        assign from_buffer = free & (count_q != 2'd0);
+
+        always_comb begin
+            if (discard) begin
+                full = held;
+                slot = out_slot_q;
+                first = out_first_q;
+            end else if (from_buffer) begin
+                full = 1'b1;
+                slot = buffer_slot_q[head_q];
+                first = buffer_first_q[head_q];
+            end else if (free) begin
+                full = incoming;
+                slot = capture_slot_q;
+                first = capture_first_q;
+            end else begin
+                full = 1'b1;
+                slot = out_slot_q;
+                first = out_first_q;
+            end
         end
+
+        // Offer a beat only from a verified slot, and hold it until taken
+        assign valid = held | (full & slot_released[slot] & ~test_mode & ~scan_lock);
     end
 
-    // Offer a beat only from a verified slot, and hold it until taken
-    assign fw_valid_next = held | (out_full_next & slot_released[out_slot_next] & ~test_mode & ~scan_lock);
-    assign offer_new = fw_valid_next & ~held;
+    assign out_full_next = take ? choice[1].full : choice[0].full;
+    assign out_slot_next = take ? choice[1].slot : choice[0].slot;
+    assign out_first_next = take ? choice[1].first : choice[0].first;
+    assign fw_valid_next = take ? choice[1].valid : choice[0].valid;
+    assign offer_new = take ? choice[1].valid & ~choice[1].held : choice[0].valid & ~choice[0].held;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

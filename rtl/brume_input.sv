@@ -89,12 +89,19 @@ module brume_input (
 
   // Take the scan lock into the port domain
   // The stages stay off the scan chains, so that shifting cannot clear them.
-  // The port clock runs in test mode, so they hold the lock at scan exit and
-  // keep the port closed while its registers still hold shifted values.
-  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
-      lock_stage1_noscan <= 1'b0;
-      lock_stage2_noscan <= 1'b0;
+  // test_mode sets both stages at once, so the port is closed from scan
+  // entry with no core_clk register on the path to cfg_ready. Once test_mode
+  // falls, the first stage samples the lock, which holds both stages set
+  // until core_rst_n clears the lock; a port reset alone does not open the
+  // port under the lock. A test mode with no core_clk edge sets no lock, and
+  // the port opens again two cfg_clk edges after test_mode falls. The stages
+  // have no reset: they take the cleared lock within two cfg_clk edges of
+  // core_rst_n and hold the port closed until then. From power-up they are
+  // unknown only while cfg_ready_q is held at 0 by the resets.
+  always_ff @(posedge cfg_clk or posedge test_mode) begin
+    if (test_mode) begin
+      lock_stage1_noscan <= 1'b1;
+      lock_stage2_noscan <= 1'b1;
     end else begin
       lock_stage1_noscan <= scan_lock;
       lock_stage2_noscan <= lock_stage1_noscan;
@@ -104,11 +111,10 @@ module brume_input (
   // Register the port pins
   // cfg_ready also clears at once with the core reset, so that no word is
   // taken while the core is in reset. Both resets release with the register
-  // already at 0. The core's scan lock closes the port at once too: through
-  // the synchronizer alone, a test mode of one core_clk edge left cfg_ready
-  // high for up to two cfg_clk edges under the lock.
+  // already at 0. Only cfg_clk registers and test_mode drive cfg_ready, so
+  // the port's output delay holds on every path to it.
   assign ready_reset_n = cfg_reset_n && rst_n;
-  assign cfg_ready     = cfg_ready_q && !test_mode && !scan_lock && !lock_stage2_noscan;
+  assign cfg_ready     = cfg_ready_q && !test_mode && !lock_stage2_noscan;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin

@@ -104,19 +104,12 @@ modes = ["func"]
 reason = "Weakness: the synchronized core reset also clears cfg_ready_q on cfg_clk, so its release is asynchronous to that register's clock. The release is benign only because cfg_ready_q's input is already 0 by then, which holds while core_rst_n meets its minimum length. The reset should reach cfg_clk through the port side's own synchronizer."
 
 [[crossing]]
-scheme = "other"
-from = ["test_control.scan_lock_noscan"]
-to = ["input_unit.pin_valid_q", "cfg_ready"]
-modes = ["func"]
-reason = "The scan lock also closes cfg_ready at once, so that a test mode of one core_clk edge cannot leave the port open under the lock. cfg_ready then falls at a time unrelated to cfg_clk, so the host may sample it either way at the edge where the lock rises, and a word at that edge may be taken or refused. Either way it is discarded, since leaving test needs core_rst_n and cfg_rst_n, which clear the port and the FIFO."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["test_control.scan_lock_noscan"]
 to = ["input_unit.lock_stage1_noscan"]
 modes = ["func", "shift"]
 stages = 2
-reason = "The scan lock holds the port closed through a two-stage synchronizer on cfg_clk until core_rst_n clears it. Its stages stay off the scan chains, so that they still hold the lock at scan exit while the port registers hold shifted values."
+reason = "The scan lock holds the port closed through a two-stage synchronizer on cfg_clk until core_rst_n clears it. test_mode sets both stages, so the port is closed from scan entry. The stages stay off the scan chains, so that they still hold the lock at scan exit while the port registers hold shifted values."
 
 # Scan shift
 [[crossing]]
