@@ -46,6 +46,139 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 puts "flow: the trees added [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 
+# Split tree nets over the fanout limit
+# The tree builder leaves out the buffers of H-tree levels whose segments are short. On commit d1cb7a3 the hclk tree
+# went from its level 1 straight to its level 5, so each of its two level-1 buffers drove 16 buffers against the
+# cells' limit of 8. Each such net gets one buffer of its driver's master for every group of up to 8 loads, the loads
+# taken in order of their place along the net's longer side; every load of the net then sits one buffer deeper, so
+# the loads of one net stay balanced. The buffers start at their loads' centre and are legalized with the repairs.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+set clock_fanout_limit 8
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$driver_master getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_point $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $clock_fanout_limit} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $along $loads]
+  set groups [expr {([llength $loads] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set net_name [$net getName]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set buffer clock_split_buffer_$split_buffers
+    set branch clock_split_$split_buffers
+    make_instance $buffer [$driver_master getName]
+    odb::dbNet_create $block $branch
+    [$block findNet $branch] setSigType CLOCK
+    connect_pin $net_name $buffer/A
+    connect_pin $branch $buffer/X
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      disconnect_pin $net_name $pin_name
+      connect_pin $branch $pin_name
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set instance [$block findInst $buffer]
+    $instance setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $instance setPlacementStatus PLACED
+    incr split_buffers
+  }
+  puts "flow: split $net_name, [llength $loads] loads, into $groups branches"
+}
+puts "flow: put $split_buffers buffers into tree nets over the fanout limit"
+
+# Give distant registers a leaf buffer
+# In the gated trees the tree builder stops dividing once a region holds 8 sinks, whatever its size, and hangs the
+# registers on the last level without leaf buffers. On commit d1cb7a3, 50 such nets reached registers over 150 um
+# from their driver (569 um at most, in the frame writer's output tree), and 18 clock pins broke the 150 ps slew
+# limit at the typical corner. Where a net reaches a register over 150 um away, its registers are grouped by place,
+# each group within 60 um of its first register, and every group gets a buffer at its centre, so that the net's
+# registers stay one buffer apart from the driver alike.
+set leaf_reach 150.0
+set leaf_group 60.0
+set leaf_buffers 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [pin_point $driver] driver_x driver_y
+  set registers {}
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+    lassign [pin_point $iterm] x y
+    lappend registers [list $iterm $x $y]
+    set far [expr {max($far, double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu)}]
+  }
+  if {$far <= $leaf_reach || [llength $registers] < 2} continue
+  set groups {}
+  foreach register [lsort -integer -index 1 $registers] {
+    lassign $register iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] first_iterm first_x first_y
+      if {double(abs($x - $first_x) + abs($y - $first_y)) / $dbu <= $leaf_group} {
+        lset groups $index [concat [lindex $groups $index] [list $register]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $register]
+    }
+  }
+  set net_name [$net getName]
+  foreach group $groups {
+    set buffer clock_leaf_buffer_$leaf_buffers
+    set branch clock_leaf_$leaf_buffers
+    make_instance $buffer sg13g2_buf_8
+    odb::dbNet_create $block $branch
+    [$block findNet $branch] setSigType CLOCK
+    connect_pin $net_name $buffer/A
+    connect_pin $branch $buffer/X
+    set sum_x 0
+    set sum_y 0
+    foreach register $group {
+      lassign $register iterm x y
+      set pin_name [[$iterm getInst] getName]/CLK
+      disconnect_pin $net_name $pin_name
+      connect_pin $branch $pin_name
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set instance [$block findInst $buffer]
+    $instance setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $instance setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+  incr leaf_nets
+}
+puts "flow: put $leaf_buffers leaf buffers on $leaf_nets tree nets that reach registers over $leaf_reach um away"
+
 # Delay each clock gate by one buffer
 # The tree builder balances the gated branches coarsely: on commit 6916cb0 the registers behind the clock gates sat
 # one to four levels shallower than the free ones, 0.11 ns earlier on average, and core_clk skew was 0.778 ns at
