@@ -79,3 +79,32 @@ on global-route overflow, on routed skew and on clock slew is unknown, and
 it is not in the flow. The 677 new branches are long clock nets across
 the channels' mouths, the region where the router already leaves most of
 its violations.
+
+Second trial, with leaf buffers
+-------------------------------
+
+Commit 9864407 gives the gated trees leaf buffers where a net reaches
+registers over 150 um away, which took the plain tree stage's skew from
+0.631 ns to 0.568 ns at slow. The trial ran again on the placed database of
+RTL commit 0000af3, with the leaf buffers taken as groups of their own (the
+change to ``runs/trials/clock_balance.tcl`` in the commit that records this
+run)::
+
+    balance round 2: moved 556 groups, 561 buffers; branch 0.064 ns + 0.257 ns per mm; core_clk 2.261 to 2.584 ns at slow, skew 0.323 ns
+    balance round 3: moved 234 groups, 597 buffers; branch 0.093 ns + 0.238 ns per mm; core_clk 2.188 to 2.576 ns at slow, skew 0.388 ns
+    balance round 5: moved 20 groups, 614 buffers; branch 0.092 ns + 0.239 ns per mm; core_clk 2.198 to 2.576 ns at slow, skew 0.378 ns
+
+===============================  ==========  ===================
+Figure                           Tree stage  Tree with balancing
+===============================  ==========  ===================
+core_clk skew, slow              0.568 ns    0.397 ns
+core_clk skew, fast              0.429 ns    0.297 ns
+Balancing buffers                -           614
+Hold repair cells                707         748
+===============================  ==========  ===================
+
+The third round moved the early groups past the median again, and the
+rounds settled 50 ps above the second round's spread. The gain is a third
+of the skew, for 614 more clock buffers and 41 more hold cells, and still
+2.6 times the specification's 150 ps, so the balancing stays out of the
+flow, and the flow's run of the same commit goes on without it.

@@ -58,6 +58,12 @@ foreach inst [$block getInsts] {
     if {$tree eq "core_clk_regs"} { set tree core_clk }
   } elseif {[string match gate_clock_buffer_* $name]} {
     set tree core_clk
+  } elseif {[string match clock_leaf_buffer_* $name]} {
+    set input_net [[$inst findITerm A] getNet]
+    if {![regexp {^clknet_(?:\d+_)+(.*)$} [$input_net getName] -> tree]} {
+      set tree [$input_net getName]
+    }
+    if {$tree eq "core_clk_regs"} { set tree core_clk }
   } else {
     continue
   }
