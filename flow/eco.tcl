@@ -80,32 +80,57 @@ set pins_before [net_pins]
 set masters_before [cell_masters]
 global_route -start_incremental
 
-# Repair by sizing and pin swaps
+# Repair on the extraction
 # On the route of commit 6e785cf the resizer stopped before its first move on a net whose global route reaches only
-# one of its three loads (RSZ-0074), with the guides that the route stage saved and with a fresh global route alike.
-# Marking the net dont_touch only moved the stop to one of its pins (ODB-0372), and a second repair without
-# buffering, after the stopped one, crashed, as did a first one without buffering, in buffer removal (a segmentation
-# fault under UnbufferMove). So setup is repaired by sizing and pin swaps alone. Hold is repaired with the test pins
+# one of its three loads (RSZ-0074), since it estimated changed nets from the saved guides. It estimates them from
+# placement here, while every unchanged net keeps the extraction. On the route of commit d1cb7a3 this repair found
+# 48 slew and 52 capacitance misses, inserted 52 buffers and took setup from -1.535 ns to -0.364 ns at slow. Buffer
+# removal stays off, since it crashed (a segmentation fault under UnbufferMove). Hold is repaired with the test pins
 # free, as in the earlier stages, so that the scan paths get hold repair too.
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -verbose
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 read_constraints func
 
-# Legalize the new and resized cells only
-# Every other cell is locked, so that its wires stay valid.
+# Legalize the new and resized cells, with room around them
+# With every other cell locked, new buffers were legalized up to 272 um away on the route of commit 06e26fb. Cells in
+# the 20 um squares around a new or resized cell may move too, and every other cell is locked, so that its wires stay
+# valid.
+set square [expr {round(20 * [$block getDefUnits])}]
+array unset changed_squares
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] x y
+  set changed_squares([expr {$x / $square}],[expr {$y / $square}]) 1
+  incr moved
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $square}]
+  set row [expr {$y / $square}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[info exists changed_squares([expr {$column + $dx}],[expr {$row + $dy}])]} {
+        set near 1
+      }
+    }
+  }
+  if {$near} {
+    incr free
   } else {
-    incr moved
+    $inst setPlacementStatus LOCKED
   }
 }
-note $summary "repairs added or resized $moved cells"
+note $summary "repairs added or resized $moved cells; $free cells around them may move"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -138,7 +163,8 @@ note $summary "detailed route left [detailed_route_num_drvs] violations"
 
 # Repair antennas that the routes left
 # On commit 06e26fb the route stage's repair left 9 nets over the ratio, up to 280.51, which the ECO's route did not
-# look at. Diodes go in beside them and the router works on them and on its leftovers for five more passes.
+# look at. Diodes go in beside them and the router works on them and on its leftovers for ten more passes: on the
+# route of commit d1cb7a3, five such passes left 156 violations, and in a trial of this stage ten left 153.
 set antenna_nets [check_antennas]
 note $summary "$antenna_nets nets break the antenna rules after the ECO's route"
 if {![string is integer -strict $antenna_nets]} {
@@ -149,7 +175,7 @@ if {$antenna_nets > 0} {
   repair_antennas -ratio_margin 30 -allow_congestion
   filler_placement $fill_cells
   check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_drc_antenna.rpt -save_guide_updates -verbose 1 -droute_end_iter 4
+  detailed_route -output_drc $build/reports/eco_drc_antenna.rpt -save_guide_updates -verbose 1 -droute_end_iter 9
   note $summary "detailed route left [detailed_route_num_drvs] violations after antenna repair"
   note $summary "[check_antennas] nets break the antenna rules after repair"
 }
