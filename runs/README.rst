@@ -54,6 +54,11 @@ lock_fix_signoff, 6e785cf   global rt.  -0.389    -0.389    -0.237     0        
 lock_fix_signoff, 6e785cf   detail rt.  -         -         -          -         4,170  -
 lock_fix_signoff, ECO       ECO         -0.369    -0.8      -          -         156    -
 lock_fix_signoff, d1cb7a3   sign-off    -0.185    -0.404    +0.037     -         20     999,143
+port_paths, 0000af3         placement   -0.570    -1.683    -0.505     1,001     -      921,098
+port_paths, 0000af3         global rt.  -0.820    -11.222   -0.246     0         -      n/a
+port_paths, 0000af3         detail rt.  -         -         -          -         4,766  -
+port_paths, ECO 9fa4c87     ECO         +0.004    0.000     +0.050     -         138    -
+port_paths, 9fa4c87         sign-off    -6.162    -279.4    +0.067     -         4      1,032,564
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -74,6 +79,8 @@ at slow), from the tree stage's own report.
 
 The ECO row of lock_fix_signoff gives the ECO's own setup at slow after
 its repair, on the route's extraction with sign-off's capacitance scaling.
+The ECO row of port_paths gives the resizer's last estimate, in which the
+nets that the ECO changed are estimated from placement (runs/port_paths_signoff.rst).
 Its sign-off row's setup leaves out the output port ``cfg_ready``, which
 misses by 0.356 ns.
 
@@ -84,8 +91,9 @@ Synthesis areas leave out the synthesis buffers, which the floorplan
 removes. Placement areas hold every cell after placement: scan flops, tie
 cells and repair buffers.
 
-base_final.png shows the routed base of commit 06e26fb, and
-lock_fix_final.png the routed design of commit d1cb7a3, both written by
+base_final.png shows the routed base of commit 06e26fb,
+lock_fix_final.png the routed design of commit d1cb7a3, and
+port_paths_final.png that of commit 9fa4c87, all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -94,5 +102,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit d1cb7a3), and its record check compares
+SIGNOFF_ARGS=--record`` (commit 9fa4c87), and its record check compares
 later runs with it.

@@ -3,16 +3,16 @@ brume,bench_port_bits_per_cycle,16.001
 brume,bench_traffic_end_ns,225792
 brume,bench_traffic_start_ns,2603.6
 brume,bench_verdict_cycles,17
-brume,cell_area_um2,999143
+brume,cell_area_um2,1.03256e+06
 brume,core_area_um2,3.02921e+06
 brume,die_area_um2,3.16037e+06
-brume,excepted_endpoints,11095
+brume,excepted_endpoints,11075
 brume,exceptions,30
-brume,hold_slack_ns,0.036844
+brume,hold_slack_ns,0.067457
 brume,max_delays_ns,8.333
 brume,period_ns,8.333
-brume,power_mw,86.1799
-brume,setup_slack_ns,-0.355727
-brume,synth_cells,114967
-brume,timed_endpoints,36646
-brume,wire_length_um,4.38403e+06
+brume,power_mw,87.7521
+brume,setup_slack_ns,-6.16222
+brume,synth_cells,114186
+brume,timed_endpoints,36641
+brume,wire_length_um,4.56482e+06
