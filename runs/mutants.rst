@@ -1,142 +1,172 @@
 Mutants on the base RTL
 =======================
 
-``signoff run signoff/brume.toml --only lock,design,bench,mutants`` on the
-RTL of commit 8db8a8d with the bench of the following commit caught 22 of
-the 30 mutants drawn over all modules, with 4 more proved equivalent. The
-check needs 26. The draw over control logic passed. Every run of the bench
-passes on the unmutated design.
+The sign-off's mutant check draws 30 mutants over all modules, of which 26
+must be caught, and 20 more in control logic, of which 14 must be caught. A
+mutant that a proof shows to change no output is replaced and counted as
+equivalent. This record covers the RTL of commit 4404b2b, which is the RTL of
+commit 0000af3.
 
-The eight survivors of the full draw were each traced to their effect at
-the ports. None of them is caught yet.
+The figures before come from the full sign-off of commit 9fa4c87
+(``make signoff``), whose RTL and bench are those of commit 4404b2b. The
+figures after come from this command, on the RTL of commit 4404b2b with the
+``framecount`` run described below::
 
-====  =============================================  ==================================================
-No.   Mutant                                         Effect at the ports
-====  =============================================  ==================================================
-4     ``send_done_q & ~discard`` inverted in the     None found. ``started_q`` is read only when the
-      frame writer's ``started_q``                   send pointer comes back to a slot, after the slot
-                                                     has been freed, so the earlier clear is never
-                                                     used.
-5     ``frame_count_q[16]`` stuck at 0               Needs 65,536 frames, about 30 s of simulation for
-                                                     one run against 40 s for all twelve.
-10    ``pin_data_q`` in the input unit not reset     None. It is reloaded on every edge and used only
-                                                     with ``pin_valid_q``, which is reset.
-17    256x32 SRAM enabled while ``test_mode`` is 1   Only ``fw_addr`` while ``fw_valid`` is held at 0
-                                                     under the scan lock, which the interface leaves
-                                                     undefined.
-18    snapshot bit 86 stuck at 0                     ``VERIFIED_COUNT`` bit 22, about 4 million
-                                                     segments.
-22    ``cfg_rst_n`` synchronizer bypass lost in      Only the release moves by two ``cfg_clk`` edges
-      test mode                                      while every output is held, and leaving test mode
-                                                     pulses both resets. The ``scan`` run now pulses
-                                                     both resets in test mode and still cannot see it.
-23    ``ghash.last_q`` not reset                     None. It is read only while ``busy_q`` is 1, which
-                                                     only a block accept sets, and that accept writes
-                                                     ``last_q``.
-25    one bit of an AND inverted in ``started_q``    Slot 2's prefetch can wait for slot 1's last beat,
-                                                     which delays a segment by 10 cycles in ``fastcfg``
-                                                     while the writer is busy. The interface bounds no
-                                                     such delay.
-====  =============================================  ==================================================
+    signoff run signoff/brume.toml --only lock,design,bench,coverage,mutants \
+      -j 2 --out build/mutants_work/final
 
-Of the control draw, survivor 94 (``~scan_lock`` stuck at 1 before the
-``fw_valid`` register) looks catchable: with a verified segment waiting at
-scan exit and ``fw_ready`` at 1 under the lock, the mutant takes beats
-internally, which ``FRAME_COUNT`` and the slot states would show. That test
-is not written yet. Survivors 95, 98 (``~discard`` stuck at 1 in the frame
-writer) and 103 (``~read_slot[1]`` stuck at 1 in the staging read select)
-were not analysed.
+========================  ================  ================
+Figure                    Before            After
+========================  ================  ================
+All modules               22 of 30 (73.3%)  23 of 30 (76.7%)
+Control logic             17 of 20 (85%)    17 of 20 (85%)
+Equivalent (all modules)  4                 4
+Line coverage             99.85%            99.85%
+Branch coverage           99.86%            99.86%
+Twelve main runs          7.5 s             7.1 s
+``framecount`` run        not run           22.3 to 28.7 s
+Mutant check              1,457 s           1,650 s
+========================  ================  ================
 
-The check stays open in signoff/pending.
+The run times are the sign-off's ``rtl_simulation_s`` figure and the
+simulator's own wall time, on a machine that was also running a long layout
+job. Every run passes on the unmutated design. The full draw still misses
+the 26 that the check needs, so the check stays open. By the main bench
+alone, which is what a release counts, the full draw stays at 22 of 30.
 
-Scan entry sweep
-----------------
+FRAME_COUNT carry
+-----------------
 
-The scan run of commit f9a035f enters test mode in each core cycle from 10
-to 22 cycles after the last tag word of a one-frame segment, across its
-verdict, once for a single ``core_clk`` edge and once for as long as
-``STATUS`` and the counters take to read. With ``fw_ready`` raised under
-the scan lock, a slot whose first beat was never offered must not become
-sending. That catches control survivor 94: the mutant takes no beat, since
-the take is gated by the lock too, but with a test mode of exactly one edge
-its slot moves to sending. With a longer test mode the output register is
-reloaded every cycle and the change never shows. The read-in-test variant
-catches no drawn mutant. It was seen to fail on a planted fault in which
-the lock does not gate the frame writer.
+Mutant 5 holds bit 16 of the frame counter at 0, so it shows only once
+``FRAME_COUNT`` reaches 65,536. The run ``+test=framecount`` sends the
+``workload`` case's six full segments in rounds, 512 segments and exactly
+65,536 frames, with ``fw_ready`` high. ``FRAME_COUNT`` must then read 65,536,
+and ``VERIFIED_COUNT`` and ``SEGMENT_COUNT`` 512. GHASH takes a frame every
+32 core cycles, so this is about 2.24 million core cycles (19 ms simulated).
 
-``signoff run signoff/brume.toml --only lock,design,bench,coverage,mutants
--j 2`` on the files of commit f9a035f:
+At the nominal ``hclk`` the run alone took 38.2 s, against the 40 s that the
+twelve main runs share. It is therefore an ``[[extra_bench]]`` in
+``signoff/brume.toml``, with the same top ``brume_tb`` and the plusarg
+``+test=framecount``. The sign-off's bench check and its time budget read
+only the twelve runs of ``design.json``, while coverage and the mutant check
+also run the extra bench. The run holds ``hclk`` at 100 ns while the AHB is
+idle, because every clock edge costs an evaluation of the whole design. In a
+build with the mutant check's options, that cut the run from 38.2 s to
+20.8 s.
 
-=====================  ===================  ===================
-Draw                   Before (8db8a8d)     f9a035f
-=====================  ===================  ===================
-All modules            22 of 30 (73.3%)     22 of 30 (73.3%)
-Control logic          16 of 20 (80%)       17 of 20 (85%)
-=====================  ===================  ===================
+The mutant check caught mutant 5 in this run. Its command file, run again,
+fails with this line, and the same command without the mutant passes::
 
-Line and branch coverage stay at 99.85% and 99.86%. The scan run now
-simulates 310 us instead of 85 us, and the twelve runs together take 8 to
-9 s of the 40 s that the check allows.
+    framecount: ERROR FRAME_COUNT into bit 16: FRAME_COUNT 0, expected 65536
 
-Survivors traced again
-----------------------
+The cost is in the mutant check. Every survivor now also runs
+``framecount``, which took 50 to 70 s under the load of that machine,
+against the check's CPU limit of 137 s for that run. The two mutant check
+times above come from runs at different parallelism. The gate-level check
+was not run.
 
-Each remaining survivor was worked through against the interface. None is
-caught by a check that the interface supports:
+Survivors
+---------
 
-- 4: the cleared bit is read only once the send pointer comes back to the
-  slot, twelve beats later, and by then the slot has been freed.
-- 5: needs 65,536 frames, at least 2.24 million core cycles, about 40 s of
-  simulation for one run, against 40 s for all runs. The gate-level check
-  repeats every run eight times. No such run was added.
-- 10 and 23: the register is reloaded (10) or written by the accept (23)
-  before anything reads it.
-- 17: changes only ``fw_addr`` while ``fw_valid`` is 0 under the lock, and
-  SRAM contents that the required ``core_rst_n`` discards.
-- 18: needs about 4.2 million verified segments.
-- 22: shows only if the port domain leaves reset during test mode, while
-  every output is held, and the required ``cfg_rst_n`` after test mode
-  erases it.
-- 25: adds about 5 cycles between the segments of slots 1 and 2 while the
-  writer is busy. The interface bounds only gaps inside a segment.
-- 95, 98 (control): write a buffer entry that is never read before
-  ``core_rst_n``, or change ``fw_data`` and ``fw_addr`` while ``fw_valid``
-  is 0 after the rollback.
-- 103 (control): changes only the select of the SRAM pair not being read.
+Each survivor was traced to the ports and registers of the interface. A
+scratch copy of the bench that logs every change of the ``core_clk``
+outputs, of ``cfg_ready`` and of ``hrdata`` ran the twelve main runs on each
+survivor except 18, and its logs were compared with those of the unmutated
+design. Only mutants 25 (``fastcfg``) and 98 (``ahb``) changed a log. No
+survivor changes a behaviour that the interface specifies at a port that the
+RTL drives, so no check was added for them.
 
-Without a long-counter run the full draw can reach at most 23 of 30 on this
-draw, below the 26 that the check needs.
+====  ================================================  ====================================================
+No.   Mutant                                            Effect at the ports
+====  ================================================  ====================================================
+4     ``send_done_q & ~discard`` inverted in the frame  None. A slot's bit is cleared in every cycle in
+      writer's ``started_q``                            which its beat is in the output register, instead of
+                                                        once at its last beat. It is read only when the send
+                                                        pointer comes back to the slot, three starts later,
+                                                        after the slot has been freed.
+10    ``pin_data_q`` in the input unit not reset        None. It is loaded at every ``cfg_clk`` edge and
+                                                        written to the FIFO only with ``pin_valid_q``, which
+                                                        is reset.
+17    slot 2's frame address SRAM enabled while         The SRAM can be read in test mode, which the
+      ``test_mode`` is 1                                interface rules out, and written. Its read data is
+                                                        forced to 0 at the capture registers, leaving test
+                                                        needs the ``core_rst_n`` that discards every slot,
+                                                        and each word that a segment reads is written by
+                                                        that segment first. Nothing reaches a port.
+18    snapshot bit 86 stuck at 0                        ``VERIFIED_COUNT`` bit 22, after 4,194,304 verified
+                                                        segments. The shortest segment takes 64 core cycles,
+                                                        so this needs about 270 million cycles.
+22    ``cfg_rst_n`` synchronizer bypass lost in test    In test mode the port domain leaves reset two
+      mode                                              ``cfg_clk`` edges after ``cfg_rst_n`` rises instead
+                                                        of at once, against the interface. ``cfg_ready`` is
+                                                        held at 0 in test mode, and the RTL ties
+                                                        ``scan_out`` to 0 because the chains are inserted
+                                                        after synthesis, so only a netlist with chains can
+                                                        show it.
+23    ``ghash.last_q`` not reset                        None. It is read only while ``busy_q`` is 1, which
+                                                        only a block accept sets, and that accept writes
+                                                        ``last_q``.
+25    bit 2 of the ``started_q`` clear mask inverted    Slot 2's bit toggles at the last beat of slots 0, 1
+                                                        and 3, so slot 2 is read only after slot 1's last
+                                                        beat is taken. This shows only when slot 2 is
+                                                        complete while slot 1 is still sending. In
+                                                        ``fastcfg`` under back-pressure, ``fw_valid`` fell
+                                                        between two segments, and the later one's first beat
+                                                        was offered 5 cycles later than in the unmutated
+                                                        design. The interface bounds gaps only inside a
+                                                        segment, the verdict only with the writer idle, and
+                                                        the throughput only with ``fw_ready`` at 1, where no
+                                                        verified slot waits for the writer.
+====  ================================================  ====================================================
 
-Fault found by the sweep
-------------------------
+The control draw's survivors are these:
 
-With the port open, a test mode of one ``core_clk`` edge lets ``cfg_ready``
-return for one or two ``cfg_clk`` edges after ``test_mode`` falls, while
-the scan lock is set: the lock reaches the port only through its two-stage
-synchronizer. The interface forbids this. The bench's sweep holds
-``cfg_rst_n`` over its one-edge pulses, so that it can judge the frame
-writer. The run ``scanpulse`` (``tests/scanpulse/run.sh``, outside the
-sign-off bench, since a failing run would stop the mutant check) checks the
-rule with the port open at 47 phases and fails in every one of them:
+- 95 (``~discard`` stuck at 1 in the frame writer's ``incoming``) writes a
+  buffer entry in the cycle of a rollback. The buffer pointers are cleared
+  in that cycle, so the entry is never read before ``core_rst_n``.
+- 98 (``~discard`` stuck at 1 in ``out_source``) loads the output register
+  in the cycle of a rollback, which changes ``fw_data`` and ``fw_addr``
+  while ``fw_valid`` is 0. The ``ahb`` run's rollbacks show it. The
+  interface leaves these pins free while no beat is offered.
+- 103 (``~read_slot[1]`` stuck at 1 in the staging read select) changes the
+  select of the SRAM pair that is not being read.
 
-=====  ==============  =========================
-Seed   Phases failing  Words taken under the lock
-=====  ==============  =========================
-1      47 of 47        83
-2      47 of 47        85
-3      47 of 47        74
-4      47 of 47        86
-5      47 of 47        73
-=====  ==============  =========================
+On this draw, the full draw can reach at most 23 of 30 with checks that the
+interface supports.
 
-These ran with ``+max_errors=100000``. On a scratch copy of the RTL in which
-``cfg_ready`` is also gated by the core-domain lock itself, every seed
-passes. Commit 1421766 makes that change in the RTL, and the run then
-passes and joins ``make test``.
+Weaknesses
+----------
 
-A probe also showed that the frame writer loads a segment's first beat into
-its output register before the verdict, so unauthenticated plaintext and its
-frame address sit on ``fw_data`` and ``fw_addr`` while ``fw_valid`` is 0
-(in ``cipherfail``, beat 0 of the failing segment was on the pins about 8
-cycles before ``zeroize_req`` rose). The interface allows this, and no check
-covers it.
+- A release counts only the main bench, so the ``framecount`` run does not
+  count there, and the full draw falls back to 22 of 30.
+- The bypass of the reset synchronizers in test mode (mutant 22) and the
+  blocked SRAM access in test mode (mutant 17) are stated by the interface,
+  but the RTL bench cannot see them.
+- Mutant 98 shows that the frame writer's output pins after a rollback
+  depend on the rollback's cycle. The design already shows a segment's
+  first beat on ``fw_data`` and ``fw_addr`` before its verdict, while
+  ``fw_valid`` is 0. In the probe logs of the ``tagfail`` run on this RTL, a
+  new beat appeared on ``fw_data`` 8 cycles before ``zeroize_req`` rose for
+  ``cipherfail`` and for ``aadfail``. The interface allows both, and no check
+  covers them.
+
+Earlier runs
+------------
+
+On the RTL of commit 8db8a8d the full draw caught 22 of 30 and the control
+draw 16 of 20. The ``scan`` run of commit f9a035f then entered test mode in
+each core cycle from 10 to 22 cycles after the last tag word of a one-frame
+segment, across its verdict, once for a single ``core_clk`` edge and once for
+as long as ``STATUS`` and the counters take to read. With ``fw_ready`` raised
+under the scan lock, a slot whose first beat was never offered must not
+become sending. That caught control mutant 94 (``~scan_lock`` stuck at 1
+before the ``fw_valid`` register) and brought the control draw to 17 of 20.
+
+That sweep also found a fault. With the port open, a test mode of one
+``core_clk`` edge let ``cfg_ready`` return for one or two ``cfg_clk`` edges
+after ``test_mode`` fell, while the scan lock was set, because the lock
+reached the port only through its two-stage synchronizer. The run
+``scanpulse`` (``tests/scanpulse/run.sh``, outside the sign-off bench)
+failed in all 47 phases with seeds 1 to 5. Commit 1421766 closes the port
+on the core's scan lock at once, and the run then passed and joined
+``make test``.

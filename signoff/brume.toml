@@ -32,3 +32,10 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis; the RTL ties the chain tails low"
+
+# FRAME_COUNT carry past bit 16: 65,536 frames are about 20 s alone, beyond the main runs' budget
+[[extra_bench]]
+top = "brume_tb"
+files = ["tb/brume_tb_fuse_bank.sv", "tb/brume_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=framecount"]

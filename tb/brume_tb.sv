@@ -2219,6 +2219,42 @@ module brume_tb;
       expect_status("cfg_clk at 8.5 ns", ALL_BITS, READY_STATE);
     endtask
 
+    // Carry FRAME_COUNT into bit 16
+    // GHASH takes a frame every 32 core cycles, so 65,536 frames take about
+    // 2.2 million core cycles. The sign-off runs this alone as an extra bench,
+    // outside the twelve main runs and their time budget.
+    static task automatic run_framecount();
+      localparam int SEGMENTS = 512;
+      int sent;
+      int last;
+      nominal_clocks();
+      load_case("workload");
+      ready_mode = READY_HIGH;
+      power_on(0.0);
+      host_verbose = 1'b0;
+      note($sformatf("%0d full segments, %0d frames", SEGMENTS, 128 * SEGMENTS));
+
+      // Slow hclk while the AHB is idle
+      // Every clock edge costs an evaluation of the whole design, so hclk at
+      // 100 ns nearly halves the run time.
+      hclk_period = 100.0;
+
+      // Send rounds of the case's segments
+      sent = 0;
+      while (sent < SEGMENTS) begin
+        last = (SEGMENTS - sent < segment_total) ? SEGMENTS - sent - 1 : segment_total - 1;
+        host_send(0, last);
+        sent = sent + last + 1;
+        wait_written($sformatf("%0d frames", 128 * sent), 40000);
+      end
+
+      // Check the counters past the carry at the nominal hclk
+      hclk_period = round_ps(period_ns * 10.0 / 8.333);
+      host_verbose = 1'b1;
+      expect_counters("FRAME_COUNT into bit 16", SEGMENTS, 128 * SEGMENTS, SEGMENTS);
+      expect_status("FRAME_COUNT into bit 16", ALL_BITS, READY_STATE);
+    endtask
+
   endclass
 
   // Apply the class tasks' requests to the inputs from module processes.
@@ -2514,6 +2550,7 @@ module brume_tb;
     case (test_name)
       "workload": watchdog_ns = 400.0e3;
       "fastcfg": watchdog_ns = 400.0e3;
+      "framecount": watchdog_ns = 25.0e6;
       default: watchdog_ns = 2.0e6;
     endcase
     watchdog_armed = 1'b1;
@@ -2530,6 +2567,7 @@ module brume_tb;
       "scan": Bench::run_scan();
       "scanpulse": Bench::run_scanpulse();
       "fastcfg": Bench::run_fastcfg();
+      "framecount": Bench::run_framecount();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     Bench::finish_run();
