@@ -65,7 +65,7 @@ proc net_pins {} {
   return $pins
 }
 
-# Record each cell's master
+# Record each cell's master and place
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -80,6 +80,67 @@ set pins_before [net_pins]
 set masters_before [cell_masters]
 global_route -start_incremental
 
+# Keep the nets that cross an SRAM row as routed
+# Signal layers cross a row of SRAMs only through the gaps between them. A net that the repairs touch is routed
+# again among the fixed wires and finds its gap tracks taken: in a trial of this stage on the route of commit
+# 9fa4c87, _012928_ went from 0.134 to 0.458 pF, around the row's west end, and the stage read setup -8.072 ns
+# after the route where it had estimated +0.004 ns. So each net with pins on both sides of a row, within the row's
+# span, is kept from buffering, and any resize of its cells is taken back after the repairs (a dont_touch cell would
+# stop the buffering of its other nets, RSZ-3006), with pin swaps off. The same trial buffered the ports here, and the
+# fw_data port nets went up to 0.69 pF among the east edge's fixed wires, so the ports stay as they are.
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set merged {}
+  foreach other $sram_rows {
+    lassign $other x0 y0 x1 y1
+    if {$y0 < [lindex $row 3] && [lindex $row 1] < $y1} {
+      set row [list [expr {min($x0, [lindex $row 0])}] [expr {min($y0, [lindex $row 1])}] \
+        [expr {max($x1, [lindex $row 2])}] [expr {max($y1, [lindex $row 3])}]]
+    } else {
+      lappend merged $other
+    }
+  }
+  set sram_rows [lappend merged $row]
+}
+set kept_nets {}
+set kept_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set crosses 0
+  foreach row $sram_rows {
+    lassign $row x0 y0 x1 y1
+    if {[tcl::mathfunc::min {*}$ys] < $y0 && [tcl::mathfunc::max {*}$ys] > $y1 && \
+        [tcl::mathfunc::min {*}$xs] < $x1 && [tcl::mathfunc::max {*}$xs] > $x0} {
+      set crosses 1
+    }
+  }
+  if {!$crosses} continue
+  lappend kept_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set kept_cells [$inst getName] 1
+    }
+  }
+}
+set_dont_touch [get_nets $kept_nets]
+note $summary "kept [llength $kept_nets] nets across [llength $sram_rows] SRAM rows and their [dict size $kept_cells] cells as routed"
+
 # Repair on the extraction
 # On the route of commit 6e785cf the resizer stopped before its first move on a net whose global route reaches only
 # one of its three loads (RSZ-0074), since it estimated changed nets from the saved guides. It estimates them from
@@ -89,48 +150,42 @@ global_route -start_incremental
 # free, as in the earlier stages, so that the scan paths get hold repair too.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 read_constraints func
+unset_dont_touch [get_nets $kept_nets]
 
-# Legalize the new and resized cells, with room around them
-# With every other cell locked, new buffers were legalized up to 272 um away on the route of commit 06e26fb. Cells in
-# the 20 um squares around a new or resized cell may move too, and every other cell is locked, so that its wires stay
-# valid.
-set square [expr {round(20 * [$block getDefUnits])}]
-array unset changed_squares
-set moved 0
+# Take back the resizes on the kept nets
+set restored 0
+foreach name [dict keys $kept_cells] {
+  set inst [$block findInst $name]
+  set master [dict get $masters_before $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+note $summary "took back the resizes of $restored cells on the kept nets"
+
+# Legalize the new and resized cells alone
+# On commit 9fa4c87 the cells in the 20 um squares around each change were let move too: 19,756 cells could move,
+# the changes touched 1,422 nets, and the nets routed again among the fixed wires detoured (one from 0.146 to
+# 0.894 pF), so that sign-off read setup -6.162 ns where this stage had estimated +0.004 ns. Every unchanged cell
+# is locked here, so that only the changed cells' own nets are routed again, and the stage reports how far the
+# legalizer took each changed cell from the place that the resizer gave it.
+set wanted [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-  lassign [$inst getLocation] x y
-  set changed_squares([expr {$x / $square}],[expr {$y / $square}]) 1
-  incr moved
-}
-set free 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} continue
-  lassign [$inst getLocation] x y
-  set column [expr {$x / $square}]
-  set row [expr {$y / $square}]
-  set near 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[info exists changed_squares([expr {$column + $dx}],[expr {$row + $dy}])]} {
-        set near 1
-      }
-    }
-  }
-  if {$near} {
-    incr free
-  } else {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+  } else {
+    dict set wanted $name [$inst getLocation]
   }
 }
-note $summary "repairs added or resized $moved cells; $free cells around them may move"
+note $summary "repairs added or resized [dict size $wanted] cells, legalized with every other cell locked"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -138,6 +193,24 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+set dbu [$block getDefUnits]
+set farthest 0.0
+set farthest_name ""
+set far 0
+dict for {name place} $wanted {
+  lassign $place x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$move > 20.0} {
+    incr far
+  }
+  if {$move > $farthest} {
+    set farthest $move
+    set farthest_name $name
+  }
+}
+note $summary [format "legalization moved %d changed cells over 20 um, the farthest %s by %.1f um" \
+  $far $farthest_name $farthest]
 
 # Unroute every net whose pins changed or moved
 set unrouted 0
@@ -183,5 +256,26 @@ if {$antenna_nets > 0} {
 # Check supplies and save
 global_connect
 check_supply_pins
-close $summary
 save_stage eco
+
+# Extract the ECO's route and report its slack
+# Extraction takes the router's patches out of the database, so it runs after the save. Sign-off extracts again;
+# this report is the stage's own view of what its changes did.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/eco.spef
+set spef_file [open $build/eco.spef]
+set spef_text [read $spef_file]
+close $spef_file
+if {[regexp -all -line {^\*C_UNIT 1 PF$} $spef_text] != 1} {
+  utl::error FLW 102 "$build/eco.spef does not state its capacitance unit as 1 PF on one line"
+}
+dict for {corner scale} $spef_scale {
+  set copy [open $build/eco_$corner.spef w]
+  puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $scale PF"]
+  close $copy
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+unset spef_text
+report_slack "ECO, extracted"
+close $summary
