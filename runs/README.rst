@@ -59,6 +59,9 @@ port_paths, 0000af3         global rt.  -0.820    -11.222   -0.246     0        
 port_paths, 0000af3         detail rt.  -         -         -          -         4,766  -
 port_paths, ECO 9fa4c87     ECO         +0.004    0.000     +0.050     -         138    -
 port_paths, 9fa4c87         sign-off    -6.162    -279.4    +0.067     -         4      1,032,564
+eco_rows, port buffers       ECO         -8.072    -294.3    +0.068     -         285    -
+eco_rows, ECO c850072       ECO         -2.028    -101.2    +0.061     -         48     -
+eco_rows, c850072           sign-off    -1.849    -78.62    +0.076     -         0      1,032,517
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -81,8 +84,10 @@ The ECO row of lock_fix_signoff gives the ECO's own setup at slow after
 its repair, on the route's extraction with sign-off's capacitance scaling.
 The ECO row of port_paths gives the resizer's last estimate, in which the
 nets that the ECO changed are estimated from placement (runs/port_paths_signoff.rst).
-Its sign-off row's setup leaves out the output port ``cfg_ready``, which
-misses by 0.356 ns.
+The sign-off row of lock_fix_signoff leaves out the output port
+``cfg_ready``, which misses by 0.356 ns. The ECO rows of eco_rows give the
+stage's own extraction of its route, with sign-off's capacitance scaling;
+the first of them buffered the ports in the ECO (runs/eco_rows.rst).
 
 The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.
@@ -93,7 +98,8 @@ cells and repair buffers.
 
 base_final.png shows the routed base of commit 06e26fb,
 lock_fix_final.png the routed design of commit d1cb7a3, and
-port_paths_final.png that of commit 9fa4c87, all written by
+port_paths_final.png that of commit 9fa4c87, and eco_rows_final.png that
+of commit c850072, all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -102,5 +108,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit 9fa4c87), and its record check compares
+SIGNOFF_ARGS=--record`` (commit c850072), and its record check compares
 later runs with it.
