@@ -55,6 +55,8 @@ set utilization_max 0.52
 set region_density_limit 0.65
 set final_area_growth 1.08
 set place_density 0.60
+# Percent of each bank channel that the global placer may fill
+set channel_density 60
 
 # Scan
 set scan_chains_core 13

@@ -13,7 +13,7 @@ unset_case_analysis [get_ports scan_en]
 # Leave room at the bank's north-west corner
 # Clock and repair buffers that the later stages add over the bank are legalized to its nearest free sites, and on
 # commit 06e26fb they took the square of 100 um at the bank's north-west corner from 66% of its area at placement to
-# 83% (25 sg13g2_buf_16 of the trees, 31 sg13g2_buf_8 of repair), where the router left 388 of its 602 violations
+# 83% (25 sg13g2_buf_16 of the trees, 31 sg13g2_buf_8 of repair), where the router left 410 of its 602 violations
 # after the ECO. A partial blockage holds the global placer to 45% there, so that those buffers find room. The
 # legalizer takes any blockage as a full one (with it kept, a trial of this stage left the square empty), so the
 # blockage is taken out again before legalization.
@@ -37,10 +37,39 @@ create_blockage -region $corner_box -max_density 45
 set corner_blockage [lindex [[ord::get_db_block] getBlockages] end]
 puts "flow: partial blockage at 45% over the bank's north-west corner, $corner_box um"
 
+# Hold the placer to a lower density in the bank's channels
+# The placer filled the channels between SRAM rows with logic that only passes through, so that a connection from
+# the engines to the packer or the frame writer ran through a channel and out of its mouth, and the nets crossing
+# rows detoured through the bank's gaps once routed. A partial blockage over each channel lets the staging logic
+# stay beside its SRAMs' pins and pushes the rest out. Like the corner blockage, it is taken out before
+# legalization.
+set rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {staging.slot*.low.memory} [$inst getName]] &&
+      ![string match {staging.slot*.high.memory} [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend rows [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set rows [lsort -real -index 1 $rows]
+set bank_x1 [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+set channel_blockages {}
+for {set i 1} {$i < [llength $rows]} {incr i} {
+  set below [lindex $rows [expr {$i - 1}] 3]
+  set above [lindex $rows $i 1]
+  if {$above - $below < 20} continue
+  create_blockage -region [list $bank_x0 $below $bank_x1 $above] -max_density $channel_density
+  lappend channel_blockages [lindex [[ord::get_db_block] getBlockages] end]
+  puts "flow: partial blockage at $channel_density% over the channel from y $below to $above um"
+}
+
 # Place globally
 puts "flow: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $corner_blockage
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 set corner_area 0.0
 set dbu [[ord::get_db_block] getDefUnits]
 lassign $corner_box corner_x0 corner_y0 corner_x1 corner_y1
@@ -58,6 +87,13 @@ puts [format "flow: global placement put %.1f%% of the bank's north-west corner 
 # Stitch scan chains by location
 source flow/stitch.tcl
 check_constraints
+
+# Buffer the ports
+# Sign-off wants a buffer at each port that switches. The ports are buffered after stitching, so that the scan
+# inputs get theirs too, and the legalizer then puts each buffer on the free sites nearest its port.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs -outputs
+puts "flow: buffered the ports with [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

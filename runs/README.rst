@@ -59,9 +59,11 @@ port_paths, 0000af3         global rt.  -0.820    -11.222   -0.246     0        
 port_paths, 0000af3         detail rt.  -         -         -          -         4,766  -
 port_paths, ECO 9fa4c87     ECO         +0.004    0.000     +0.050     -         138    -
 port_paths, 9fa4c87         sign-off    -6.162    -279.4    +0.067     -         4      1,032,564
-eco_rows, port buffers       ECO         -8.072    -294.3    +0.068     -         285    -
+eco_rows, port buffers      ECO         -8.072    -294.3    +0.068     -         285    -
 eco_rows, ECO c850072       ECO         -2.028    -101.2    +0.061     -         48     -
 eco_rows, c850072           sign-off    -1.849    -78.62    +0.076     -         0      1,032,517
+channel_blockage_trial      placement   -0.898    -1.419    -0.506     648       -      920,507
+channel_blockage_trial      global rt.  +0.009    0.000     +0.007     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
