@@ -31,9 +31,12 @@ test: model-test reset-x mutants scan-pulse flow-place early check-floorplan
 
 # Build the layout and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after
-# another beside the sign-off run, and their log is printed after it.
-SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-clock check-topmetal2 scan-shift scan-pulse
+# another beside the sign-off run, and their log is printed after it. The clock check runs after sign-off, on its
+# extraction: beside it, it could only estimate from the global route, which on commit c850072 read 0.407 ns of
+# skew at slow where the extraction gave 1.013 ns.
+SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-topmetal2 scan-shift scan-pulse
 SIGNOFF_OWN_LOG = $(FLOW_BUILD)/logs/own_checks.log
+SIGNOFF_SPEF = build/signoff/brume/parasitics
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the record check compares.
 SIGNOFF_ARGS ?=
 # Cores that the sign-off run may use for its checks side by side
@@ -50,6 +53,10 @@ signoff: flow-gds
 	  exit $$own ) > $(SIGNOFF_OWN_LOG) 2>&1 & own_pid=$$!; \
 	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own_pid || status=1; \
+	echo "signoff: check-clock" >> $(SIGNOFF_OWN_LOG); \
+	$(MAKE) --no-print-directory check-clock SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef >> $(SIGNOFF_OWN_LOG) 2>&1 || \
+	  { echo "signoff: check-clock FAILED" >> $(SIGNOFF_OWN_LOG); status=1; }; \
 	cat $(SIGNOFF_OWN_LOG); \
 	grep '^signoff: ' $(SIGNOFF_OWN_LOG); \
 	echo "signoff: own checks and sign-off ended with status $$status"; \
