@@ -64,6 +64,7 @@ eco_rows, ECO c850072       ECO         -2.028    -101.2    +0.061     -        
 eco_rows, c850072           sign-off    -1.849    -78.62    +0.076     -         0      1,032,517
 channel_blockage_trial      placement   -0.898    -1.419    -0.506     648       -      920,507
 channel_blockage_trial      global rt.  +0.009    0.000     +0.007     0         -      n/a
+channel_blockage_trial      final grt   -0.005    -0.005    -0.060     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners

@@ -44,10 +44,14 @@ Global route, setup TNS at slow             -18.983 ns             0.000 ns
 Global route, hold WNS at fast              -0.094 ns              +0.007 ns
 Global route, overflow after repair         0                      0
 Global route stage time                     2,863 s (7 threads)    1,988 s (4 threads)
+Final global route, setup WNS at slow       -0.820 ns              -0.005 ns
+Final global route, setup TNS at slow       -11.222 ns             -0.005 ns
+Final global route, hold WNS at fast        -0.246 ns              -0.060 ns
 ==========================================  =====================  =====================
 
-The global-route figures are the stage's own, after its repairs, with the
-layer capacitances that the kit's platform gives. The placement WNS is a
+The global-route figures are the stages' own, after their repairs, with the
+layer capacitances that the kit's platform gives. The final global route
+reroutes the repaired design with 30 rounds, before detailed routing. The placement WNS is a
 single path, from ``counters.verdict_valid`` to the frame-address SRAM
 enable of slot 3. Moving logic out of the channels raises the density in
 the east column and the address channel, which the region density item
