@@ -63,6 +63,20 @@ proc check_constraints {} {
 proc set_parasitics_and_layers {} {
   global signal_layer_min signal_layer_max
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  # Correct the layer capacitances to the extraction
+  # The kit platform's figures are low, most of all on Metal5, the only layer over the SRAMs: a fit of the
+  # extracted capacitance of the routed clock nets of commit 4404b2b to their length on each layer gave 0.165,
+  # 0.225, 0.187 and 0.205 fF/um on Metal2 to Metal5, against 0.169, 0.183, 0.166 and 0.086. On the route of
+  # commit c850072 these figures give 894 pF for the whole design's wire, where the extraction gives 890 pF and
+  # the platform's figures 709 pF, that is 0.197 fF/um on average, which the placement estimate takes for signal
+  # and clock wires alike. The resistances stay the platform's.
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.65E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 2.25E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.87E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.05E-04
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.97E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.97E-04
   set_routing_layers -signal $signal_layer_min-$signal_layer_max
 }
 
