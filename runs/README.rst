@@ -65,6 +65,8 @@ eco_rows, c850072           sign-off    -1.849    -78.62    +0.076     -        
 channel_blockage_trial      placement   -0.898    -1.419    -0.506     648       -      920,507
 channel_blockage_trial      global rt.  +0.009    0.000     +0.007     0         -      n/a
 channel_blockage_trial      final grt   -0.005    -0.005    -0.060     0         -      n/a
+clock_regions_trial, RC     global rt.  -0.063    -0.063    -0.019     0         -      n/a
+clock_regions_trial, tree   clock tree  -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -81,7 +83,10 @@ the rows of grt_full_route have slack on the stage's last full route. Their WNS 
 the worse of the two corners (the fast one in every such row).
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
-at slow), from the tree stage's own report.
+at slow), from the tree stage's own report. The tree row of
+clock_regions_trial records skew only too (1.485 ns to 0.621 ns at slow,
+on a fresh global route), and its RC row has the fitted layer
+capacitances.
 
 The ECO row of lock_fix_signoff gives the ECO's own setup at slow after
 its repair, on the route's extraction with sign-off's capacitance scaling.
