@@ -109,10 +109,10 @@ incremental route after its hold repair::
     Error: route_global.tcl, 145 GRT-0232
 
 Its first full route had fitted with no overflow (5,590,706 um of wire).
-The clock nets were held to Metal3 to Metal5 in that run, which leaves them
-only Metal4 to cross the rows through the bank's gaps. So the fitted
-layer capacitances are in the flow from the commit that carries this
-record, and the tree by region is not. A run of the same tree with the
-clock nets on every signal layer has not yet finished.
+The clock nets were held to Metal3 to Metal5 in that run. A second run of
+the same tree with the clock nets on every signal layer stopped at the
+same line, so the layer limit is not the cause, and the cause is not yet
+traced. The fitted layer capacitances are in the flow, and the tree by
+region is not.
 
 Not run on these changes: detailed routing, the ECO and sign-off.
