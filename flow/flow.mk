@@ -1,7 +1,7 @@
 # Brume-CFG physical flow
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 7
+FLOW_THREADS ?= 4
 # Detailed routing runs on its own count, the most cores that the machine can give one run.
 FLOW_ROUTE_THREADS ?= 14
 NUM_ENGINES ?= 2
