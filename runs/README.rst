@@ -67,6 +67,12 @@ channel_blockage_trial      global rt.  +0.009    0.000     +0.007     0        
 channel_blockage_trial      final grt   -0.005    -0.005    -0.060     0         -      n/a
 clock_regions_trial, RC     global rt.  -0.063    -0.063    -0.019     0         -      n/a
 clock_regions_trial, tree   clock tree  -         -         -          -         -      -
+clock_regions_trial, tree3  global rt.  -7.895    -248.936  +0.025     96        -      n/a
+fitted_rc, 8e00316          final grt   -1.072    -1.959    -0.221     0         -      n/a
+fitted_rc, 8e00316          detail rt.  -         -         -          -         3,857  -
+fitted_rc, ECO 8e00316      ECO         -1.351    -1.670    +0.002     -         170    -
+fitted_rc, 8e00316          sign-off    -1.221    -1.359    +0.017     -         25     1,018,360
+clock_trunk_trial           clock tree  -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -81,6 +87,14 @@ after hold repair, before the stage's slack report; the row of commit
 00544c9 has slack from placement, since no route was left after repair;
 the rows of grt_full_route have slack on the stage's last full route. Their WNS and TNS are setup at the slow corner, and their hold is
 the worse of the two corners (the fast one in every such row).
+
+The tree3 row of clock_regions_trial is the tree by region with its
+antenna repair allowed to congest, after the stage's repairs, on its last
+full route. The rows of fitted_rc (fitted_rc_signoff.rst) follow the
+rows of eco_rows: the final global route after its repairs, the router's
+count after its antenna repair, and the ECO's own extraction. The row of
+clock_trunk_trial records skew only (0.170 ns at slow and 0.121 ns at fast
+on a fresh global route).
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of
@@ -106,8 +120,9 @@ cells and repair buffers.
 
 base_final.png shows the routed base of commit 06e26fb,
 lock_fix_final.png the routed design of commit d1cb7a3, and
-port_paths_final.png that of commit 9fa4c87, and eco_rows_final.png that
-of commit c850072, all written by
+port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
+of commit c850072, and fitted_rc_final.png that of commit 8e00316, all
+written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -116,5 +131,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit c850072), and its record check compares
+SIGNOFF_ARGS=--record`` (commit 8e00316), and its record check compares
 later runs with it.
