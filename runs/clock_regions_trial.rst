@@ -115,4 +115,23 @@ same line, so the layer limit is not the cause, and the cause is not yet
 traced. The fitted layer capacitances are in the flow, and the tree by
 region is not.
 
+The stop comes from the antenna repair that follows the incremental
+routes. Both incremental routes after the design and timing repairs ended
+with congestion (GRT-0115), and ``repair_antennas`` routes again without
+allowing it. A third run of the tree, with clock nets on Metal3 to Metal5
+and ``repair_antennas -allow_congestion`` in a scratch copy of the stage,
+ran to its end at one thread. Its full route of the repaired design ended
+at 96 overflow, in gcells of no horizontal capacity over the SRAM rows
+(x 1,930 to 2,090 um, y 295 to 460 um) and over the frame-address SRAMs,
+and its slack on that route was far off::
+
+    flow: overflow after repair, full route: 96
+    flow: global route, slow: setup WNS -7.895 ns, TNS -248.936 ns
+    flow: global route, fast: hold WNS 0.025 ns, TNS 0.000 ns
+
+The worst path runs through a ``nand2_1`` of 4.20 ns and an ``o21ai_1`` of
+5.06 ns on nets that the overflowed route detours. The tree by region is
+not taken further. The clock trunk trial (clock_trunk_trial.rst) keeps
+its nets out of the SRAM rows instead.
+
 Not run on these changes: detailed routing, the ECO and sign-off.
