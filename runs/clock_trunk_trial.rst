@@ -17,6 +17,10 @@ of commit 8e00316 at one thread. Each figure is a fresh global route of
 the stage's database (flow adjustments, 20 rounds, no pin access) with
 ``scripts/check_clock.tcl`` on it, one corner a session, the way
 clock_regions_trial.rst measured the flow's tree and the tree by region.
+The route is runs/trials/route_tree.tcl (``MEASURE_IN`` names the tree
+stage's database and ``MEASURE_OUT`` the routed copy), run from the root
+of the patched checkout with ``FLOW_BUILD`` set, and ``make check-clock
+ODB=...`` then reads the routed copy.
 
 Results
 -------
