@@ -253,17 +253,6 @@ if {$antenna_nets > 0} {
   note $summary "[check_antennas] nets break the antenna rules after repair"
 }
 
-# Route again while violations remain
-# The passes after the antenna repair can stall: on the route of commit 8e00316 they held at 212 and then 170
-# violations (136 shorts at the staging bank's north-west corner), which sign-off found as 13 shorts. A fresh call
-# starts again with the router's widest windows, and one on that database left 0 violations after six passes.
-set route_rounds_left 2
-while {[detailed_route_num_drvs] > 0 && $route_rounds_left > 0} {
-  incr route_rounds_left -1
-  detailed_route -output_drc $build/reports/eco_drc_again.rpt -save_guide_updates -verbose 1 -droute_end_iter 9
-  note $summary "detailed route left [detailed_route_num_drvs] violations when routed again"
-}
-
 # Check supplies and save
 global_connect
 check_supply_pins

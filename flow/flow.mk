@@ -209,7 +209,16 @@ $(FLOW_BUILD)/eco.inputs: $(FLOW_ROUTE_ODB) $(FLOW_ROUTE_SPEF) flow-always
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,eco,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_ECO_ODB) flow-always
+# Route the ECO's leftovers in a session of their own
+FLOW_ECO_ROUTE_ODB = $(FLOW_BUILD)/eco_route.odb
+
+$(FLOW_BUILD)/eco_route.inputs: $(FLOW_ECO_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+
+$(FLOW_ECO_ROUTE_ODB): $(FLOW_BUILD)/eco_route.inputs
+	$(call flow_run,eco_route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco_route.tcl)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_ECO_ROUTE_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs

@@ -85,8 +85,12 @@ meet those along its top edge::
 Sign-off found 13 shorts, 7 of them seen by LVS, and 5 spacing errors in
 the DRC deck, all at those markers. A fresh ``detailed_route`` on the
 saved ECO database, in a session of its own (four threads), went from 27
-violations to 0 in six passes. The ECO stage now routes again while
-violations remain, at most twice. That change has not yet run in full.
+violations to 0 in six passes. A trial of the ECO stage that called the
+router again in its own session, after the antenna repair, ended at 170
+violations again (197 after the call's first pass). So the flow now has
+a stage of its own, flow/eco_route.tcl, that loads the ECO's database
+and routes it before the final views. That stage has not yet run in the
+flow.
 
 The antenna net is ``net32289``, into ``staging.slot[1].low.memory``
 pin ``A_ADDR[3]`` on Metal3, at a ratio of 301.23 against 200 after its
@@ -119,5 +123,6 @@ joins.
 What was not run
 ----------------
 
-The ECO's extra route rounds were tried on the saved database only, not
-in the stage. No fix for the clock slew or the antenna net has been run.
+The new route stage has not run; only the fresh session on the saved
+database that it repeats has. No fix for the clock slew or the antenna net
+has been run.
