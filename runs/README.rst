@@ -73,6 +73,7 @@ fitted_rc, 8e00316          detail rt.  -         -         -          -        
 fitted_rc, ECO 8e00316      ECO         -1.351    -1.670    +0.002     -         170    -
 fitted_rc, 8e00316          sign-off    -1.221    -1.359    +0.017     -         25     1,018,360
 clock_trunk_trial           clock tree  -         -         -          -         -      -
+clock_trunk_trial, trial 6  global rt.  +0.027    0.000     +0.052     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -94,7 +95,8 @@ full route. The rows of fitted_rc (fitted_rc_signoff.rst) follow the
 rows of eco_rows: the final global route after its repairs, the router's
 count after its antenna repair, and the ECO's own extraction. The row of
 clock_trunk_trial records skew only (0.170 ns at slow and 0.121 ns at fast
-on a fresh global route).
+on a fresh global route), and its global route row is the flow's stage on
+that tree with its antenna repair allowed to congest.
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of

@@ -66,12 +66,29 @@ fast, while wire adds about the same at both, so taps aligned at slow
 still spread by about 0.09 ns at fast. A second pad round on a fresh route
 made both corners worse (0.264 / 0.156 ns), for a reason not traced.
 
+Global route stage
+------------------
+
+The flow's global route stage then ran on trial 6's database at one
+thread, in the patched checkout with ``repair_antennas -allow_congestion``
+after the incremental routes (as in the third run of the tree by region,
+clock_regions_trial.rst). Its full routes fitted, before and after the
+repairs, and setup and hold were met at both corners::
+
+    flow: global route overflow: 0
+    flow: overflow after repair, full route: 0
+    flow: global route, slow: setup WNS 0.027 ns, TNS 0.000 ns
+    flow: global route, fast: hold WNS 0.052 ns, TNS 0.000 ns
+    flow: violations: slew 22, capacitance 4, fanout 0
+
+The flow's own tree on the same placement read -0.063 ns of setup and
+-0.019 ns of hold at fast there (clock_regions_trial.rst).
+
 What was not run
 ----------------
 
-No trial was routed in detail or extracted. The clock slew, the route
-stage's overflow and antennas, and setup and hold beyond the stage's own
-repairs were not checked. Trial 6's hold repair added 774 cells (the
+No trial was routed in detail or extracted. The clock slew, the final
+global route and antennas were not checked. Trial 6's hold repair added 774 cells (the
 flow's tree: 866). The size trim changes every tap at once, so each
 measured shift includes its neighbours' change. Legalization moved trunk
 cells by up to 136.2 um, and no trunk net was checked for detours. The
