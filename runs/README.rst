@@ -72,6 +72,8 @@ fitted_rc, 8e00316          final grt   -1.072    -1.959    -0.221     0        
 fitted_rc, 8e00316          detail rt.  -         -         -          -         3,857  -
 fitted_rc, ECO 8e00316      ECO         -1.351    -1.670    +0.002     -         170    -
 fitted_rc, 8e00316          sign-off    -1.221    -1.359    +0.017     -         25     1,018,360
+eco_route, 40f4613          ECO route   -         -         -          -         0      -
+eco_route, 40f4613          sign-off    -1.221    -1.359    +0.017     -         0      1,018,360
 clock_trunk_trial           clock tree  -         -         -          -         -      -
 clock_trunk_trial, trial 6  global rt.  +0.027    0.000     +0.052     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
@@ -123,7 +125,8 @@ cells and repair buffers.
 base_final.png shows the routed base of commit 06e26fb,
 lock_fix_final.png the routed design of commit d1cb7a3, and
 port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
-of commit c850072, and fitted_rc_final.png that of commit 8e00316, all
+of commit c850072, fitted_rc_final.png that of commit 8e00316, and
+eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst), all
 written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
@@ -133,5 +136,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit 8e00316), and its record check compares
+SIGNOFF_ARGS=--record`` (commit 40f4613), and its record check compares
 later runs with it.

@@ -8,11 +8,11 @@ brume,core_area_um2,3.02921e+06
 brume,die_area_um2,3.16037e+06
 brume,excepted_endpoints,11082
 brume,exceptions,30
-brume,hold_slack_ns,0.017432
+brume,hold_slack_ns,0.017431
 brume,max_delays_ns,8.333
 brume,period_ns,8.333
 brume,power_mw,86.3566
-brume,setup_slack_ns,-1.22124
+brume,setup_slack_ns,-1.22083
 brume,synth_cells,114186
 brume,timed_endpoints,36645
-brume,wire_length_um,4.44294e+06
+brume,wire_length_um,4.44292e+06
