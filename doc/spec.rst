@@ -181,6 +181,21 @@ GHASH, the packer, the staging write registers and the frame writer. The kit
 limits fanout to 8, which binds the clock tree too. Register-to-register skew
 in ``core_clk`` is held under 150 ps.
 
+The ``core_clk`` tree has two levels. The upper level is a set of trunks
+built by the flow's own script. Each trunk starts at a root buffer, beside the
+port for the free registers and beside each clock gate for its registers, and
+runs through ``sg13g2_buf_16`` repeaters at most 300 um apart to one tap
+buffer in every region that holds its registers. The channels are cut into
+four taps along their length, the side columns into three or four, the
+band north of the bank into five and the address block's channel into two. A
+trunk crosses the SRAM rows only in the column gap, west of the bank or in the
+east column, so its wires take no detour. Clock nets route on Metal3 to
+Metal5, which have less resistance per um than Metal1 and Metal2. Below each
+tap the tree builder clusters the registers by eight. The taps are then balanced on a global route, first by
+whole stages of ``sg13g2_buf_4`` and then by the size of each tap buffer. Each
+SRAM's clock leaves the free tree at the tap whose arrival gives the planned
+advance, within 500 um of the SRAM's clock pin.
+
 The SRAM read path is the tightest on the SRAM side. Clock to ``A_DOUT`` is
 6.4 ns on the 512x64 at the slow corner, against a period of 8.333 ns with
 0.25 ns of uncertainty. Input hold on ``A_DIN`` is about 1.0 ns at the slow

@@ -72,6 +72,12 @@ set signal_layer_max Metal5
 # The bank leaves few tracks upright, so the global router is given all of them above Metal1. With 0.65 on Metal2
 # and 0.5 on Metal3 it overflowed at the bank by over 10,000, and with 0.1 on both by 1,719.
 set route_adjustments {Metal1 0.5 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Clock nets keep off Metal1 and Metal2, whose resistance per um is 13.5 and 4.0 times that of Metal4. In a trial
+# of the tree stage the global route put the 442 um upright trunk net between channels B and A on Metal2, and the
+# taps in channel A came 0.15 to 0.2 ns later at fast, against the rest, than at slow. The next trial also cut the
+# trunk nets to 300 um, so the layers' own share of the gain was not measured.
+set clock_layer_min Metal3
+set clock_layer_max Metal5
 set route_rounds 20
 
 # Fill and antenna cells

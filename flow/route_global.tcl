@@ -90,7 +90,9 @@ if {$overflow == 0} {
   set timing_route_log [utl::teeStringEnd]
 
   # Repair antennas
-  repair_antennas -ratio_margin 30 -iterations 5
+  # The repair's own reroute stopped on congestion (GRT-0232) in two trials with the clock nets on fewer layers, so
+  # it is let through, and the full route below counts what overflow is left.
+  repair_antennas -ratio_margin 30 -iterations 5 -allow_congestion
   check_placement -verbose
   check_antennas -report_file $build/reports/grt_antennas.txt
 

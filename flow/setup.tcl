@@ -59,9 +59,9 @@ proc check_constraints {} {
   puts "flow: check_setup is clean"
 }
 
-# Set wire parasitics and signal layers
+# Set wire parasitics and routing layers
 proc set_parasitics_and_layers {} {
-  global signal_layer_min signal_layer_max
+  global signal_layer_min signal_layer_max clock_layer_min clock_layer_max
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
   # Correct the layer capacitances to the extraction
@@ -77,7 +77,7 @@ proc set_parasitics_and_layers {} {
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.05E-04
   set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.97E-04
   set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.97E-04
-  set_routing_layers -signal $signal_layer_min-$signal_layer_max
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 }
 
 # Load a stage's database with its timing

@@ -277,6 +277,13 @@ if {$signal_layer_max ne "Metal5" || ![llength $allowed]} {
 } else {
   pass brume_signal_layers "signal layers $signal_layer_min to $signal_layer_max"
 }
+set clock_layers [lrange {Metal1 Metal2 Metal3 Metal4 Metal5} \
+  [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $clock_layer_min] [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $clock_layer_max]]
+if {$clock_layer_min ni $allowed || $clock_layer_max ni $allowed || ![llength $clock_layers]} {
+  fail brume_signal_layers "clock layers are set to $clock_layer_min to $clock_layer_max, not within the signal layers"
+} else {
+  pass brume_signal_layers "clock layers $clock_layer_min to $clock_layer_max"
+}
 foreach {layer adjustment} $route_adjustments {
   if {$layer ni $allowed} {
     fail brume_signal_layers "route adjustment on $layer, outside the signal layers"
