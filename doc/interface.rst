@@ -285,6 +285,12 @@ It is at most 22 cycles. Full segments sent back to back at one word per
 accepted at no less than 15.84 bits per ``core_clk`` cycle (32 bits times the
 words accepted, over the ``core_clk`` cycles from the first to the last).
 
+A verified segment that waits for the frame writer follows the segment before
+it with no gap. When that segment's last beat is taken 22 or more cycles after
+the waiting segment's last tag word was accepted, counted from the same
+``cfg_clk`` edge, the waiting segment's first beat is offered in the next
+cycle, unless a rollback, ``core_rst_n`` or test mode comes first.
+
 Test
 ----
 

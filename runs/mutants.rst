@@ -170,3 +170,68 @@ reached the port only through its two-stage synchronizer. The run
 failed in all 47 phases with seeds 1 to 5. Commit 1421766 closes the port
 on the core's scan lock at once, and the run then passed and joined
 ``make test``.
+
+Segment gap bound
+-----------------
+
+Mutant 25 delays a waiting segment's first beat under back-pressure. The
+interface now states the gap that a user relies on for throughput: when a
+verified segment waits for the frame writer, and the segment before it takes
+its last beat 22 or more core cycles after the waiting segment's last tag
+word, the waiting segment's first beat is offered in the next cycle. A bench
+monitor checks that bound at every such boundary in every run, and prints
+how many it checked. The ``backpressure`` run gains a phase in which the
+first four ``mixed`` segments wait with the writer stopped and are then sent
+with ``fw_ready`` high. It fails if they never wait or if fewer than three
+boundaries are checked.
+
+The unmutated design met the bound in the twelve main runs, in
+``framecount``, in about 120 runs from other Verilator seeds and in the
+gate-level runs. Where the bound applied, the next beat always came in the
+next cycle, and every later beat had its tag at most 17 cycles before. The
+mutant's own command file fails with this line, and passes without the
+mutant::
+
+    backpressure: ERROR segment 2 not offered in the cycle after the last beat before it, 235 cycles after its tag
+
+A copy of the bench that never raises ``fw_valid`` failed the boundary count
+(``mixed: 0 of 3 boundaries between waiting segments checked``), and one
+whose ``cfg_ready`` is held at 0 failed the wait
+(``mixed: four segments never waited for the writer``).
+
+The figures come from ``signoff run signoff/brume.toml --only
+lock,design,bench,coverage,mutants -j 2`` on the RTL of commit 0000af3 with
+the changed bench, and the gate-level check (``--only gatesim -j 1``) passed
+24 of 24 items on the synthesized and final netlists of commit 8e00316.
+
+========================  ================  ================
+Figure                    Before            After
+========================  ================  ================
+All modules               23 of 30          24 of 30 (80%)
+Main bench alone          22 of 30          23 of 30
+Control logic             17 of 20 (85%)    17 of 20 (85%)
+Line and branch coverage  99.85%, 99.86%    99.85%, 99.86%
+Twelve main runs          7.1 s             8.5 s
+Mutant check              1,650 s           1,714 s
+========================  ================  ================
+
+The check stays open at 24 of 30, against the 26 that it needs. Of the six
+survivors, 4, 10 and 23 were traced again and change no output in any
+reachable case. 17 and 22 change only what test mode hides at the ports in
+RTL: the bench watches only ports, and the chains that would show 22 exist
+only in the netlists, which the mutant check does not simulate. 18 needs
+about 268 million core cycles, about 67 minutes of simulation at the
+measured 67,000 cycles a second, in every survivor's run.
+
+Random starts
+-------------
+
+Two of 31 Verilator seeds tried (30 to 60, with
+``+verilator+rand+reset+2``) fail ``workload`` on the bench: seed 34 with a
+tag failure on segment 0 and seed 59 with wrong data on every even beat. In
+a trace the synchronized core reset starts at 0 and so never falls, and
+keystream engine 1, on a gated clock that does not run during reset, keeps
+its random state until the next ``core_rst_n``. A flip-flop with an
+asynchronous reset is reset by level, so this is taken to be an effect of
+the simulator's edge-triggered reset. The gate-level check passes from its
+own three random starts, and the two seeds were not run on the netlists.

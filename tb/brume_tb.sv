@@ -218,6 +218,12 @@ module brume_tb;
   int verdicts_measured = 0;
   bit steady_segment = 1'b0;
 
+  // Segment boundaries
+  bit boundary_armed = 1'b0;
+  int boundary_segment = -1;
+  realtime boundary_time = 0.0;
+  int boundaries_checked = 0;
+
   // Resets
   realtime reset_time = 0.0;
 
@@ -321,6 +327,7 @@ module brume_tb;
     static function automatic void finish_run();
       if (finished)
         return;
+      note($sformatf("%0d segment boundaries checked for a gap", boundaries_checked));
       if (error_count == 0) begin
         note("all checks passed");
         $display("BENCH PASS");
@@ -607,6 +614,9 @@ module brume_tb;
         void'(expect_queue.pop_front());
         receive_beat = 0;
         segments_written = segments_written + 1;
+        boundary_armed = 1'b1;
+        boundary_time = $realtime;
+        boundary_segment = expect_queue.size() != 0 ? expect_queue[0] : -1;
         if (host_verbose)
           note($sformatf("segment %0d written, %0d frames", segment, segment_frames[segment]));
       end
@@ -634,6 +644,24 @@ module brume_tb;
         if (host_verbose)
           note($sformatf("segment %0d verdict in %0d cycles", segment, cycles));
       end
+    endfunction
+
+    // Check that a verified segment follows the last beat of the one before
+    static function automatic void boundary_check(bit valid);
+      int segment;
+      int cycles;
+      segment = boundary_segment;
+      if (segment < 0 || segment_may[segment] || segment_state[segment] != ACCEPTED)
+        return;
+      if (expect_queue.size() == 0 || expect_queue[0] != segment || receive_beat != 0)
+        return;
+      cycles = core_cycles_between(segment_accept_time[segment], boundary_time);
+      if (cycles < VERDICT_LIMIT)
+        return;
+      boundaries_checked = boundaries_checked + 1;
+      if (!valid)
+        fail($sformatf("segment %0d not offered in the cycle after the last beat before it, %0d cycles after its tag",
+                       segment, cycles));
     endfunction
 
     // Follow the sense and shift sequence
@@ -1114,6 +1142,8 @@ module brume_tb;
       int busy;
       int polls;
       int taken;
+      int waited;
+      int checked;
       nominal_clocks();
       load_case("small");
       ready_mode = READY_RANDOM;
@@ -1152,14 +1182,38 @@ module brume_tb;
       ready_percent = 60;
       wait_written("small, after full slots", 40000);
 
-      // Run every frame count with bursts of back-pressure
+      // Hold the writer until the first four segments of mixed wait
       host_enable = 1'b0;
       load_case("mixed");
       pulse_core_reset(minimum_reset());
-      ready_mode = READY_BURSTS;
-      ready_percent = 70;
+      ready_mode = READY_LOW;
       host_valid_percent = 90;
       host_send(0, segment_total - 1);
+      waited = 0;
+      while (segment_state[3] == UNSENT && waited < 20000) begin
+        @(posedge core_clk);
+        waited = waited + 1;
+      end
+      if (segment_state[3] == UNSENT)
+        fail("mixed: four segments never waited for the writer");
+      repeat (2 * VERDICT_LIMIT) @(posedge core_clk);
+
+      // Release the writer and expect no gap between the waiting segments
+      checked = boundaries_checked;
+      ready_mode = READY_HIGH;
+      waited = 0;
+      while (segment_state[3] != WRITTEN && waited < 20000) begin
+        @(posedge core_clk);
+        waited = waited + 1;
+      end
+      if (boundaries_checked - checked < 3)
+        fail($sformatf("mixed: %0d of 3 boundaries between waiting segments checked", boundaries_checked - checked));
+      else
+        note("mixed: the four waiting segments followed one another with no gap");
+
+      // Run every frame count with bursts of back-pressure
+      ready_mode = READY_BURSTS;
+      ready_percent = 70;
       wait_written("mixed, bursts", 150000);
       expect_counters("mixed", segment_total, 394, segment_total);
       expect_status("mixed", ALL_BITS, READY_STATE);
@@ -2467,6 +2521,13 @@ module brume_tb;
       if (core_rst_n && previous_core_reset && !zeroize && steady_segment && receive_beat > 0
           && previous_valid && previous_ready && !valid)
         Bench::fail($sformatf("a gap after beat %0d of a segment with fw_ready held at 1", receive_beat));
+
+      // Check the first beat after a segment boundary
+      if (boundary_armed) begin
+        boundary_armed = 1'b0;
+        if (core_rst_n && previous_core_reset && !zeroize && !previous_zeroize && !blocked && !test_mode)
+          Bench::boundary_check(valid);
+      end
 
       // Take beats
       if (core_rst_n && valid && ready && receive_beat == 0)
