@@ -23,10 +23,12 @@ proc note {channel text} {
 }
 
 # Reserve routing resources
-# Metal1 holds the cells' pins and is reserved at half its tracks elsewhere in the flow. From the repaired
-# database, afresh: Metal1 at 0.5 with 30 and 50 rounds ended at 2 overflow, and at 0.3 with 30 rounds at 0, so this
-# route reserves 0.3 of Metal1.
-set final_adjustments [dict replace $route_adjustments Metal1 0.3]
+# Metal1 holds the cells' pins and is reserved at half its tracks elsewhere in the flow. With the clock trunks on
+# Metal3 to Metal5, the overflow of this route lay all in the horizontal gcells at the address channel's mouths, and
+# Metal1 is the one horizontal layer with tracks held back. From the repaired database of commit f9565e5, Metal1 at
+# 0.5, 0.3, 0.2 and 0.1 ended at 82, 27, 16 and 9 overflow with 30 rounds (27 at 0.3 with 60), and at 0.0 at none,
+# so this route reserves no Metal1 track. The detailed router still finds the pins through its own access points.
+set final_adjustments [dict replace $route_adjustments Metal1 0.0]
 set final_rounds 30
 foreach {layer adjustment} $final_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
