@@ -76,6 +76,9 @@ eco_route, 40f4613          ECO route   -         -         -          -        
 eco_route, 40f4613          sign-off    -1.221    -1.359    +0.017     -         0      1,018,360
 clock_trunk_trial           clock tree  -         -         -          -         -      -
 clock_trunk_trial, trial 6  global rt.  +0.027    0.000     +0.052     0         -      n/a
+clock_trunk_flow, f9565e5   global rt.  +0.027    0.000     +0.052     0         -      n/a
+clock_trunk_flow, M1 0.3    final grt   +0.060    0.000     +0.048     27        -      n/a
+clock_trunk_flow, M1 0.0    final grt   +0.070    0.000     +0.053     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -99,6 +102,11 @@ count after its antenna repair, and the ECO's own extraction. The row of
 clock_trunk_trial records skew only (0.170 ns at slow and 0.121 ns at fast
 on a fresh global route), and its global route row is the flow's stage on
 that tree with its antenna repair allowed to congest.
+
+The rows of clock_trunk_flow (clock_trunk_flow.rst) are the flow's own
+stages on the trunk tree, with hold the worse of the two corners. The
+final global route rows differ in the Metal1 reserve alone, and the stage
+of commit a9e15f6 reserves none.
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of

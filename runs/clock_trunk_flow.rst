@@ -1,0 +1,81 @@
+Clock trunk tree in the flow
+============================
+
+Commit f9565e5 puts the trunk tree of the clock trunk trial into the flow's
+tree stage (flow/cts.tcl), with clock nets on Metal3 to Metal5. The tree
+builder now builds only the trees below the taps, and the flow's own script
+builds the trunks to them, balances the taps by pads and trims, and hangs
+the SRAMs on the free tree. Since flow/config.tcl and flow/setup.tcl are
+inputs of every stage from the floorplan on, ``make signoff`` redid the
+floorplan, scan, grid and placement and every stage after them, at four
+threads.
+
+Tree stage
+----------
+
+The stage took 785 s. Its own report, on a global route of the tree with
+the route stage's resources::
+
+    flow: built the trunks with 61 taps, 12 hubs and 80 repeaters
+    balanced, slow: register arrivals 3.032 to 3.189 ns, spread 0.156 ns, widest tap 0.055 ns
+    balanced, fast: register arrivals 1.322 to 1.457 ns, spread 0.136 ns, widest tap 0.028 ns
+    tree, slow: SRAM clock advance least 0.599 ns, greatest 0.846 ns
+    tree, slow: cfg_clk insertion delay mean 1.176 ns, skew 0.161 ns over 581 registers
+    tree, slow: hclk insertion delay mean 0.686 ns, skew 0.029 ns over 159 registers
+    hold repair added 774 cells
+
+These are the stage's estimate, not the project's clock check, which runs
+on sign-off's extraction of the routed design.
+
+Global route
+------------
+
+The global route stage (1,861 s) fitted with no overflow, on its full
+route before and after the repairs, and read setup +0.027 ns at slow and
+hold +0.052 ns at fast, with 22 slew and 4 capacitance violations. These
+are the figures of the earlier trial of that stage, to the last digit.
+
+The final global route, a fresh session on the repaired database, then
+overflowed by 27 with Metal1 reserved at 0.3, and the route stage refused
+to start::
+
+    route: Total          1927778        594721           30.85%             5 /  3 / 27
+    [ERROR FLW-0070] global route has 27 overflow; detailed route is not started
+
+Every overflowing gcell was horizontal, at the mouths of the 40 um channel
+between the rows of frame-address SRAMs (x 1,310 to 1,317 um and 1,692 to
+1,699 um, y 1,267 to 1,324 um). The channel faces SRAM pins from both
+sides and carries a trunk from its west end, whose nets (for example
+``clock_repeater_5_net`` and ``clock_repeater_45_net``) stand in the
+congested gcells. Metal1 is the one horizontal layer whose tracks the
+final route holds back, so the reserve was tried lower, each from the same
+repaired database in a session of its own at four threads:
+
+=========================  ========  =============  ===========  ==============
+Metal1 reserve, rounds     Overflow  Setup, slow    Hold, fast   Slew, cap.
+=========================  ========  =============  ===========  ==============
+0.5, 30                    82        -              -            -
+0.3, 30 (the flow's)       27        +0.060 ns      +0.053 ns    9, 2
+0.3, 60                    27        -              -            -
+0.2, 30                    16        -              -            -
+0.2, 60                    18        -              -            -
+0.1, 30                    9         +0.059 ns      +0.052 ns    13, 3
+0.0, 30                    0         +0.070 ns      +0.053 ns    9, 2
+=========================  ========  =============  ===========  ==============
+
+More rounds did not help, and
+each step of the reserve took some overflow away. Commit a9e15f6 sets the
+reserve to 0.0, and the flow's stage took the 0.0 trial's database, whose
+script differs from the committed one in comments only. Metal1 usage in
+the final route rose from 8,649 to 13,976 gcell tracks. Whether the
+detailed router's pin access suffers from that is judged at the route.
+
+Not yet run
+-----------
+
+At the time of this record, the detailed route of commit a9e15f6 is
+running. The ECO, the ECO route, the final views and sign-off have not run
+on the trunk tree, so no routed skew, clock slew or sign-off figure exists
+for it yet. A placement trial with a 60% partial blockage over the address
+channel, which would also lower the densest region of the placement, has
+been started to see whether the final route then fits at the old reserve.
