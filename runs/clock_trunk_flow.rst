@@ -70,12 +70,42 @@ script differs from the committed one in comments only. Metal1 usage in
 the final route rose from 8,649 to 13,976 gcell tracks. Whether the
 detailed router's pin access suffers from that is judged at the route.
 
+Address channel blockage trial
+------------------------------
+
+A trial of commit f1da071 with a 60% partial blockage over the address
+channel in the placement (runs/trials/address_channel_blockage.patch), and
+the final route's old Metal1 reserve of 0.3, ran from placement through the
+final global route at four threads. The global placer raised the flow's
+target density of 0.60 to its least feasible one, as it also does in the
+flow's own placement (0.71 there)::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [INFO GPL-1004] Minimum Feasible Density        0.7200 (cell_area / free_area)
+
+It placed the address channel at 45.4% (49.0% in the final revision's estimate), where the flow's
+placement had it at 83.5%. The worst region is then the east column at
+78.9%. The tree stage read 0.161 ns of skew at slow and 0.142 ns at fast,
+with the SRAM advance from 0.767 to 0.924 ns at slow.
+
+The final global route then fitted at the 0.3 reserve with no overflow, and
+left 2 slew and no capacitance violations. Setup missed, though::
+
+    final global route overflow: 0
+    final global route, slow: setup WNS -0.635 ns, TNS -1.111 ns
+    final global route, fast: hold WNS 0.050 ns, TNS 0.000 ns
+
+The worst path runs from ``counters.verdict_valid`` to the enable of
+``staging.slot[3].low.memory``, as on commit 8e00316, and the next two are
+SRAM reads into ``staging.capture_high_q`` (-0.33 and -0.15 ns). The
+blockage is therefore kept as a trial. It removes the overflow at its
+cause, where the zero reserve works round it, but it costs setup that the
+flow's placement does not lose.
+
 Not yet run
 -----------
 
 At the time of this record, the detailed route of commit a9e15f6 is
 running. The ECO, the ECO route, the final views and sign-off have not run
 on the trunk tree, so no routed skew, clock slew or sign-off figure exists
-for it yet. A placement trial with a 60% partial blockage over the address
-channel, which would also lower the densest region of the placement, has
-been started to see whether the final route then fits at the old reserve.
+for it yet.
