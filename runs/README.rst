@@ -79,6 +79,8 @@ clock_trunk_trial, trial 6  global rt.  +0.027    0.000     +0.052     0        
 clock_trunk_flow, f9565e5   global rt.  +0.027    0.000     +0.052     0         -      n/a
 clock_trunk_flow, M1 0.3    final grt   +0.060    0.000     +0.048     27        -      n/a
 clock_trunk_flow, M1 0.0    final grt   +0.070    0.000     +0.053     0         -      n/a
+clock_trunk_flow, a9e15f6   detail rt.  -0.469    -1.026    -0.016     -         4,027  -
+address_channel_trial       final grt   -0.635    -1.111    +0.050     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -106,7 +108,10 @@ that tree with its antenna repair allowed to congest.
 The rows of clock_trunk_flow (clock_trunk_flow.rst) are the flow's own
 stages on the trunk tree, with hold the worse of the two corners. The
 final global route rows differ in the Metal1 reserve alone, and the stage
-of commit a9e15f6 reserves none.
+of commit a9e15f6 reserves none. The detailed route row has the ECO's own
+extraction of the route, before the ECO, and the router's count after its
+antenna repair. The address_channel_trial row is the trial with a partial
+blockage over the address channel, at the old reserve.
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of

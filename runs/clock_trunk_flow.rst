@@ -102,10 +102,50 @@ blockage is therefore kept as a trial. It removes the overflow at its
 cause, where the zero reserve works round it, but it costs setup that the
 flow's placement does not lose.
 
+Detailed route
+--------------
+
+The detailed route of commit a9e15f6 took 8,419 s at 14 threads, against
+8,095 s on commit 8e00316, while a trial at four threads shared the
+machine for its first hour. The zero Metal1 reserve did not hurt the
+router: its main passes ended at 258 violations, against 731 on commit
+8e00316::
+
+    [INFO DRT-0199]   Number of violations = 65628.
+    [INFO DRT-0199]   Number of violations = 36787.
+    [INFO DRT-0199]   Number of violations = 34868.
+    [INFO DRT-0199]   Number of violations = 2228.
+    [INFO DRT-0199]   Number of violations = 258.
+    flow: 167 nets break the antenna rules after routing
+    flow: detailed route left 4027 violations after antenna repair
+    flow: 9 nets break the antenna rules after repair
+
+The ECO's own extraction of this route, with sign-off's capacitance
+scaling, reads::
+
+    flow: route, extracted, slow: setup WNS -0.469 ns, TNS -1.026 ns
+    flow: route, extracted, fast: hold WNS -0.016 ns, TNS -0.016 ns
+    flow: kept 583 nets across 6 SRAM rows and their 2166 cells as routed
+
+On commit 8e00316 the same extraction read setup -1.266 ns at slow and
+hold -0.146 ns at fast.
+
+==========================  ==============  ==============
+Figure                      Commit 8e00316  Commit a9e15f6
+==========================  ==============  ==============
+Final global route setup    -1.072 ns       +0.070 ns
+Final global route hold     -0.221 ns       +0.053 ns
+Route's main passes         731             258
+After antenna repair        3,857           4,027
+Antenna nets after repair   13              9
+Route setup, extracted      -1.266 ns       -0.469 ns
+Route hold, extracted       -0.146 ns       -0.016 ns
+Route time                  8,095 s         8,419 s
+==========================  ==============  ==============
+
 Not yet run
 -----------
 
-At the time of this record, the detailed route of commit a9e15f6 is
-running. The ECO, the ECO route, the final views and sign-off have not run
-on the trunk tree, so no routed skew, clock slew or sign-off figure exists
-for it yet.
+At the time of this record, the ECO of commit a9e15f6 is running. The ECO
+route, the final views and sign-off have not run on the trunk tree, so no
+routed skew, clock slew or sign-off figure exists for it yet.
