@@ -143,6 +143,23 @@ Route hold, extracted       -0.146 ns       -0.016 ns
 Route time                  8,095 s         8,419 s
 ==========================  ==============  ==============
 
+Tap balance
+-----------
+
+The per-tap lines of the tree stage's log show what limits its balance. At
+slow the tap middles spread 0.132 ns, about one whole pad stage of
+0.142 ns, so the pads' quantization sets the spread. The trim by tap size
+did not balance: 59 of the 61 taps took ``sg13g2_buf_4``, which moved
+almost every tap alike, and the last balance round put one shared pad on
+each of the eight roots, which added insertion delay and left the spread
+as it was. Trials of a finer trim (pairs of tap and last-pad sizes) reached
+0.151 ns at slow and 0.132 ns at fast, with the insertion delay 0.56 ns
+lower. But in those trials the in-session measurement of the trims stayed
+flat for 39 of 61 taps, where the same swaps on a saved database moved
+every tap, and a fresh global route of the best trial read 0.341 ns at
+slow. The cause of the flat measurement was not traced, so none of that
+is in the flow.
+
 Not yet run
 -----------
 
