@@ -80,6 +80,7 @@ clock_trunk_flow, f9565e5   global rt.  +0.027    0.000     +0.052     0        
 clock_trunk_flow, M1 0.3    final grt   +0.060    0.000     +0.048     27        -      n/a
 clock_trunk_flow, M1 0.0    final grt   +0.070    0.000     +0.053     0         -      n/a
 clock_trunk_flow, a9e15f6   detail rt.  -0.469    -1.026    -0.016     -         4,027  -
+clock_trunk_flow, ECO       ECO         -0.439    -0.492    +0.044     -         152    -
 address_channel_trial       final grt   -0.635    -1.111    +0.050     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 

@@ -140,6 +140,9 @@ After antenna repair        3,857           4,027
 Antenna nets after repair   13              9
 Route setup, extracted      -1.266 ns       -0.469 ns
 Route hold, extracted       -0.146 ns       -0.016 ns
+ECO setup, extracted        -1.351 ns       -0.439 ns
+ECO hold, extracted         +0.002 ns       +0.044 ns
+ECO router violations       170             152
 Route time                  8,095 s         8,419 s
 ==========================  ==============  ==============
 
@@ -160,9 +163,27 @@ every tap, and a fresh global route of the best trial read 0.341 ns at
 slow. The cause of the flat measurement was not traced, so none of that
 is in the flow.
 
+ECO
+---
+
+The ECO took 2,489 s at 14 threads. On its own extraction, with sign-off's
+capacitance scaling::
+
+    flow: detailed route left 152 violations after antenna repair
+    flow: 1 nets break the antenna rules after repair
+    flow: ECO, extracted, slow: setup WNS -0.439 ns, TNS -0.492 ns
+    flow: ECO, extracted, fast: hold WNS 0.044 ns, TNS 0.000 ns
+
+On commit 8e00316 the same figures were -1.351 ns (TNS -1.670 ns), hold
++0.002 ns and 170 violations. The 152 violations and the one antenna net
+are what the ECO route stage takes in, with its diode repair ahead of its
+route.
+
 Not yet run
 -----------
 
-At the time of this record, the ECO of commit a9e15f6 is running. The ECO
-route, the final views and sign-off have not run on the trunk tree, so no
-routed skew, clock slew or sign-off figure exists for it yet.
+The ECO route stage was started and stopped in its pin access, so that the
+session ended between runs. The ECO route, the final views and sign-off
+have not run on the trunk tree, so no routed skew, clock slew or sign-off
+figure exists for it yet. The setup miss left after the ECO is 0.439 ns at
+slow, on its own extraction.
