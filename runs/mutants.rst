@@ -223,6 +223,97 @@ only in the netlists, which the mutant check does not simulate. 18 needs
 about 268 million core cycles, about 67 minutes of simulation at the
 measured 67,000 cycles a second, in every survivor's run.
 
+Counter upper bits
+------------------
+
+Mutant 18 holds bit 86 of the ``hclk`` copy of the snapshot at 0, which is
+bit 22 of ``VERIFIED_COUNT``. No run sets it, nor any other bit that only a
+long count reaches: bits 10 to 31 of ``VERIFIED_COUNT`` and
+``SEGMENT_COUNT`` (``framecount`` stops at 512) and bits 17 to 31 of
+``FRAME_COUNT``, in the counters, in both snapshot registers and at the
+register read select. In this draw only mutant 18 falls on one of them.
+
+A run that preloads the three counters was tried in a scratch copy of the
+bench. It writes 0xFFFF_FFFA into the counter registers by hierarchical
+assignment after the resets, sends the eight one-frame segments of
+``small`` in two groups of four, and reads every counter bit at FFFFFFFA,
+FFFFFFFE and 00000002. Built with the sign-off's bench options, it passes on
+the RTL and fails on an RTL copy with that snapshot bit held at 0::
+
+    countpreload: ERROR after the preload: VERIFIED_COUNT ffbffffa, expected fffffffa, bits 00400000 wrong
+
+The mutant check cannot run it. It simulates all mutants in one flattened
+netlist that Yosys writes, which keeps no internal names. Built against
+that netlist with the check's own command line, the bench stops with this
+error at each of the three assignments::
+
+    %Error: ...: Can't find definition of 'counters' in dotted scope/variable: 'dut.counters'
+
+With the same assignments in ``tb/brume_tb.sv``, the design check fails
+too::
+
+    fail bench/inside: 3 places where the bench reaches inside the design: tb/brume_tb.sv:2656 dut.counters, ...
+
+The run was therefore not added.
+
+Through the ports, bit 22 needs 4,194,304 verified segments. A scratch run
+of 65,536 one-frame segments with ``hclk`` at 100 ns, built as the mutant
+check builds its benches and started with its options, passed with
+``VERIFIED_COUNT``, ``FRAME_COUNT`` and ``SEGMENT_COUNT`` at 65,536. It
+simulated 36.6 ms (67 core cycles a segment).
+
+=====================================  =========  ===================
+Run of 65,536 one-frame segments       CPU time   Full count (x 64)
+=====================================  =========  ===================
+No mutant                              44.2 s     about 47 minutes
+Mutant 18 (run at the same time)       86.4 s     about 92 minutes
+=====================================  =========  ===================
+
+The check runs every extra bench twice without a mutant and then once for
+each mutant that the main bench leaves, seven in this draw, and coverage
+runs it once more. A full count would add several hours to every mutant
+check, so it was not added either, and the full 4,194,304 segments were not
+run.
+
+Mutants 17 and 22 were traced again. Mutant 17 lets slot 2's frame address
+SRAM be read and written in test mode. Its read data is forced to 0 at the
+capture registers. Leaving test needs ``core_rst_n``, which discards every
+slot, and each word that a later segment reads is written by that segment
+first. Mutant 22 delays the port domain's reset release by two ``cfg_clk``
+edges, but only while ``test_mode`` is 1. ``cfg_ready`` is then 0, so no
+word reaches the FIFO, and once ``test_mode`` falls both designs take the
+reset from the same synchronizer stage. Leaving test also needs
+``cfg_rst_n``, which resets the port domain again. Only ``scan_out`` could
+show it, and the RTL ties it to 0. Neither changes a port within the
+interface, so the full draw can reach at most 25 of 30, against the 26 that
+the check needs.
+
+The figures come from ``signoff run signoff/brume.toml --only
+lock,design,bench,coverage,mutants -j 2`` on commit 6dc4d1b, whose RTL is
+that of commit 0000af3 and whose bench is that of commit f1da071, unchanged.
+
+========================  ================  ================
+Figure                    Gap bound record  This run
+========================  ================  ================
+All modules               24 of 30 (80%)    24 of 30 (80%)
+Main bench alone          23 of 30          23 of 30
+Control logic             17 of 20 (85%)    17 of 20 (85%)
+Line and branch coverage  99.85%, 99.86%    99.85%, 99.86%
+Twelve main runs          8.5 s             5.9 s
+Mutant check              1,714 s           1,547 s
+========================  ================  ================
+
+The check stays open with the same survivors::
+
+    OPEN  mutants      1 of 2 items passed, 1547 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent); see .../mutants/mutants.csv [open: ...]
+            note: survivor 18 (all): rtl/brume_control_sync.sv:111: control_sync.snapshot_hclk_q[86] stuck at 0 (Yosys's $aldff, pin Q, bit 86 of 128)
+
+Each survivor's ``framecount`` run took 44.0 to 79.1 s of CPU time, against
+18.8 and 19.8 s for the two runs without a mutant and the 109 s limit that
+the check sets for that run. A heavier load on the machine could therefore
+stop a survivor at the limit. The gate-level check was not run.
+
 Random starts
 -------------
 
