@@ -3,7 +3,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage eco_route
+load_stage eco_trim
 set block [ord::get_db_block]
 file mkdir $build/reports
 

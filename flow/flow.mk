@@ -218,7 +218,27 @@ $(FLOW_BUILD)/eco_route.inputs: $(FLOW_ECO_ODB) flow-always
 $(FLOW_ECO_ROUTE_ODB): $(FLOW_BUILD)/eco_route.inputs
 	$(call flow_run,eco_route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco_route.tcl)
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_ECO_ROUTE_ODB) flow-always
+# Extraction of the ECO's route, and the clock trim and sizing ECO on it
+FLOW_ECO_ROUTE_SPEF = $(FLOW_BUILD)/eco_route.spef
+FLOW_ECO_TRIM_ODB = $(FLOW_BUILD)/eco_trim.odb
+
+.PHONY: flow-eco-trim
+
+flow-eco-trim: $(FLOW_ECO_TRIM_ODB)
+
+$(FLOW_BUILD)/extract_eco.inputs: $(FLOW_ECO_ROUTE_ODB) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/extract_eco.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+
+$(FLOW_ECO_ROUTE_SPEF): $(FLOW_BUILD)/extract_eco.inputs
+	$(call flow_run,extract_eco,$(FLOW_OPENROAD) flow/extract_eco.tcl)
+
+$(FLOW_BUILD)/eco_trim.inputs: $(FLOW_ECO_ROUTE_ODB) $(FLOW_ECO_ROUTE_SPEF) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_trim.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+
+$(FLOW_ECO_TRIM_ODB): $(FLOW_BUILD)/eco_trim.inputs
+	$(call flow_run,eco_trim,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco_trim.tcl)
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_ECO_TRIM_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FINAL_ODB): $(FLOW_BUILD)/final.inputs

@@ -1,0 +1,526 @@
+# Brume-CFG clock trim and sizing ECO
+
+source flow/setup.tcl
+source flow/clock.tcl
+
+set ::clock_tree_built 1
+load_stage eco_route {slow fast}
+set block [ord::get_db_block]
+file mkdir $build/reports
+set summary [open $build/reports/eco_trim.txt w]
+
+# Report to the summary and the log
+proc note {text} {
+  global summary
+  puts $summary $text
+  puts "flow: $text"
+}
+
+# Read an extraction at each corner's scale
+# Sign-off scales the nominal capacitance by 1.12 at slow and 0.88 at fast, as the ECO does.
+proc read_scaled_spef {spef} {
+  global build
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+    utl::error FLW 120 "$spef does not state its capacitance unit as 1 PF on one line"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [open $build/eco_trim_$corner.spef w]
+    puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $copy
+    read_spef -corner $corner $build/eco_trim_$corner.spef
+  }
+}
+read_scaled_spef $build/eco_route.spef
+
+# Report slack at both corners
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set worst [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1]
+      set wns [tcl::mathfunc::min {*}[lmap path $worst {$path slack}]]
+      set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+      note [format "%s, %s: %s WNS %.3f ns, TNS %.3f ns" $label $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
+    }
+  }
+}
+report_slack "ECO route, extracted"
+
+# Record each net's pins with their cells' masters and places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Record each cell's master
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Record the nets and masters as routed
+set pins_before [net_pins]
+set masters_before [cell_masters]
+
+# Find each register's tap
+# A tap is the clock_tap buffer that the clock tree stage put at the head of each local tree.
+proc register_tap {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set tap_registers [dict create]
+foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "name == CLK"] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+  if {[clock_arrival $pin slow core_clk] eq ""} continue
+  set tap [register_tap [[sta::sta_to_db_inst $cell] findITerm CLK]]
+  if {$tap eq ""} {
+    utl::error FLW 121 "[get_full_name $cell] has a core_clk arrival but no tap"
+  }
+  dict lappend tap_registers $tap $pin
+}
+set tap_names [lsort -dictionary [dict keys $tap_registers]]
+
+# Read a pin's latest rising core_clk arrival at one corner
+# The arrivals are brought up to date once for each set of edits, by an incremental timing update. A slack search
+# for each pin, as in the tree stage, took about 0.3 s a pin once the tree had been edited.
+proc latest_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [split [$path tag]]
+    if {[lindex $tag 1] ne $corner || [lindex $tag 3] ne "core_clk" || [lrange $tag 4 6] ne {^ (clock prop)}} continue
+    if {$latest eq "" || [$path arrival] > $latest} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    utl::error FLW 124 "[get_full_name $pin] has no core_clk arrival at $corner"
+  }
+  return $latest
+}
+
+# Read the least and greatest arrival of a tap's registers at both corners
+proc tap_figures {tap} {
+  global tap_registers
+  set row {}
+  foreach corner {slow fast} {
+    set times [lmap pin [dict get $tap_registers $tap] {latest_arrival $pin $corner}]
+    lappend row [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+  }
+  return $row
+}
+
+# Report the spread of the registers' arrivals over every tap
+proc report_spread {label} {
+  global tap_names
+  sta::find_timing_cmd 0
+  set rows [lmap tap $tap_names {tap_figures $tap}]
+  foreach corner {slow fast} column {0 2} {
+    set least [tcl::mathfunc::min {*}[lmap row $rows {lindex $row $column}]]
+    set greatest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row [expr {$column + 1}]}]]
+    note [format "%s, %s: core_clk register arrivals %.3f to %.3f ns, spread %.3f ns" $label $corner \
+      [expr {$least * 1e9}] [expr {$greatest * 1e9}] [expr {($greatest - $least) * 1e9}]]
+  }
+  return $rows
+}
+set rows_before [report_spread "ECO route, extracted"]
+
+# List the cells that clock one tap alone
+# These are the tap buffer and up to two pads above it whose output drives nothing else.
+proc own_cells {tap} {
+  global block
+  set cells [list $tap]
+  set inst [$block findInst $tap]
+  while {[llength $cells] < 3} {
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} break
+    set inst [$driver getInst]
+    if {![string match clock_pad_* [$inst getName]]} break
+    lappend cells [$inst getName]
+  }
+  return $cells
+}
+
+# Measure each trim of every tap
+# The steps of the tree stage are whole pads of about 0.14 ns at slow. Here the tap buffer, the pad above it and
+# the pad above that take other sizes or a delay cell, which moves the tap by 0.01 to 0.2 ns at slow. Each swap is
+# made on every tap at once and measured on the extraction, since a timing update after a clock edit takes over
+# a second, and a tap's trims are taken to add up. A swap whose cell drives a clock slew over 0.2 ns at slow is
+# dropped, to keep the typical corner well under the clock slew limit of 0.15 ns.
+set trim_masters [list \
+  {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_1} \
+  {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} \
+  {sg13g2_dlygate4sd1_1}]
+set slew_limit [sta::time_sta_ui 0.2e-9]
+set tap_cells [dict create]
+set base [dict create]
+foreach tap $tap_names row $rows_before {
+  dict set tap_cells $tap [own_cells $tap]
+  dict set base $tap $row
+}
+set shifts [dict create]
+foreach position {0 1 2} masters $trim_masters {
+  foreach master $masters {
+    set swapped [dict create]
+    foreach tap $tap_names {
+      set cell [lindex [dict get $tap_cells $tap] $position]
+      if {$cell eq ""} continue
+      set original [get_property [get_cells $cell] ref_name]
+      if {$original eq $master} continue
+      replace_cell $cell $master
+      dict set swapped $tap [list $cell $original]
+    }
+    sta::find_timing_cmd 0
+    dict for {tap swap} $swapped {
+      lassign $swap cell original
+      set slew [get_property [get_pins $cell/X] slew_max]
+      if {$slew > $slew_limit} continue
+      set row [tap_figures $tap]
+      dict set shifts $tap $position $master [lmap after $row before [dict get $base $tap] {expr {$after - $before}}]
+    }
+    dict for {tap swap} $swapped {
+      replace_cell {*}$swap
+    }
+    puts "flow: measured [dict size $swapped] taps with cell [expr {$position + 1}] as $master"
+  }
+}
+
+# List every tap's trims with their estimated arrivals
+# A wider cell counts as three changes, since the legalizer, with every other cell locked, can take it far: in a
+# trial of this stage a tap buffer of sg13g2_buf_8 moved 164 um.
+set trials [dict create]
+foreach tap $tap_names {
+  set cells [dict get $tap_cells $tap]
+  set choices [list [list {} 0 {0 0 0 0}]]
+  foreach cell $cells position [lsearch -all $cells *] {
+    set original [get_property [get_cells $cell] ref_name]
+    set grown {}
+    foreach choice $choices {
+      lassign $choice masters changes shift
+      lappend grown [list [concat $masters [list $original]] $changes $shift]
+      if {![dict exists $shifts $tap $position]} continue
+      dict for {master step} [dict get $shifts $tap $position] {
+        set width [[[ord::get_db] findMaster $master] getWidth]
+        set cost [expr {$width > [[[ord::get_db] findMaster $original] getWidth] ? 3 : 1}]
+        lappend grown [list [concat $masters [list $master]] [expr {$changes + $cost}] \
+          [lmap a $shift b $step {expr {$a + $b}}]]
+      }
+    }
+    set choices $grown
+  }
+  dict set trials $tap [list $cells [lmap choice $choices {
+    lassign $choice masters changes shift
+    list $masters $changes {*}[lmap a [dict get $base $tap] b $shift {expr {$a + $b}}]
+  }]]
+}
+
+# Choose the trims
+# A window of 0.1 ns at each corner is slid over the arrivals in steps of 4 ps, between the latest of the taps'
+# earliest trims and the earliest of their latest, and each tap takes the trim that fits it with the fewest
+# changes, nearest the middle of the window at slow. The pair of windows that needs the fewest changes wins.
+# Without a fit at 0.1 ns the windows grow by 10 ps, up to the specification's skew of 0.15 ns.
+proc choose_trims {window} {
+  global trials tap_names
+  set step 4e-12
+  set bounds {}
+  foreach column {2 3 4 5} {
+    lappend bounds [lmap tap $tap_names {
+      set values [lmap trial [lindex [dict get $trials $tap] 1] {lindex $trial $column}]
+      expr {$column % 2 ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}
+    }]
+  }
+  lassign $bounds slow_lows slow_highs fast_lows fast_highs
+  set slow_from [expr {[tcl::mathfunc::max {*}$slow_highs] - $window}]
+  set slow_to [tcl::mathfunc::min {*}$slow_lows]
+  set fast_from [expr {[tcl::mathfunc::max {*}$fast_highs] - $window}]
+  set fast_to [tcl::mathfunc::min {*}$fast_lows]
+  set best ""
+  for {set slow $slow_from} {$slow <= $slow_to} {set slow [expr {$slow + $step}]} {
+    for {set fast $fast_from} {$fast <= $fast_to} {set fast [expr {$fast + $step}]} {
+      set total 0
+      set picks {}
+      foreach tap $tap_names {
+        set pick ""
+        foreach trial [lindex [dict get $trials $tap] 1] {
+          lassign $trial choice changes slow_least slow_greatest fast_least fast_greatest
+          if {$slow_least < $slow || $slow_greatest > $slow + $window || \
+              $fast_least < $fast || $fast_greatest > $fast + $window} continue
+          set offset [expr {abs($slow_least + $slow_greatest - 2 * $slow - $window)}]
+          if {$pick eq "" || $changes < [lindex $pick 1] || ($changes == [lindex $pick 1] && $offset < $pick_offset)} {
+            set pick $trial
+            set pick_offset $offset
+          }
+        }
+        if {$pick eq ""} {
+          set total ""
+          break
+        }
+        incr total [lindex $pick 1]
+        lappend picks $pick
+      }
+      if {$total ne "" && ($best eq "" || $total < [lindex $best 0])} {
+        set best [list $total $slow $fast $picks]
+      }
+    }
+  }
+  return $best
+}
+set window 0.1e-9
+set best [choose_trims $window]
+while {$best eq "" && $window < 0.15e-9} {
+  set window [expr {$window + 10e-12}]
+  set best [choose_trims $window]
+}
+if {$best eq ""} {
+  utl::error FLW 122 "no trim fits every tap within the specification's skew of 0.15 ns"
+}
+lassign $best total window_slow window_fast picks
+note [format "trim windows of %.3f ns from %.3f ns at slow and %.3f ns at fast need %d changed cells" \
+  [expr {$window * 1e9}] [expr {$window_slow * 1e9}] [expr {$window_fast * 1e9}] $total]
+
+# Swap the chosen cells
+foreach tap $tap_names pick $picks {
+  set cells [lindex [dict get $trials $tap] 0]
+  foreach cell $cells master [lindex $pick 0] {
+    if {[get_property [get_cells $cell] ref_name] ne $master} {
+      puts "flow: trim $tap: $cell to $master"
+      replace_cell $cell $master
+    }
+  }
+}
+report_spread "trimmed, on the extraction"
+
+# Advance the late SRAM branches
+# The project's window for the SRAM clock advance at slow is 0.6 to 1.0 ns from the registers' mean. On the
+# trunk tree's first sign-off the four SRAMs of the low row came out at 0.535 to 0.574 ns, at the end of 0.6 mm of
+# wire from a hub. A branch buffer of sg13g2_buf_16 there took 0.048 ns off one branch in a trial, where a bigger
+# repeater took nothing. Each SRAM under 0.65 ns takes the bigger buffer if that brings it earlier.
+proc register_mean {} {
+  global tap_registers
+  set times {}
+  dict for {tap pins} $tap_registers {
+    foreach pin $pins {
+      lappend times [latest_arrival $pin slow]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+  sta::find_timing_cmd 0
+  set before [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
+  if {$before >= 0.65e-9} continue
+  set repeater [[net_driver [[[sta::sta_to_db_inst $cell] findITerm A_CLK] getNet]] getInst]
+  set buffer [[net_driver [[$repeater findITerm A] getNet]] getInst]
+  if {![string match sram_clock_buffer_* [$buffer getName]]} {
+    utl::error FLW 125 "[get_full_name $cell] is not clocked through an SRAM branch buffer"
+  }
+  set original [[$buffer getMaster] getName]
+  replace_cell [$buffer getName] sg13g2_buf_16
+  sta::find_timing_cmd 0
+  set after [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
+  if {$after <= $before} {
+    replace_cell [$buffer getName] $original
+    set after $before
+  }
+  note [format "SRAM clock advance at %s: %.3f ns, then %.3f ns with %s as %s" [get_full_name $cell] \
+    [expr {$before * 1e9}] [expr {$after * 1e9}] [$buffer getName] [[$buffer getMaster] getName]]
+}
+report_slack "trimmed, on the extraction"
+
+# Take the fill out and start the incremental route
+remove_fillers
+global_route -start_incremental
+
+# Keep the nets that cross an SRAM row from buffering
+# A buffer would split such a net among the fixed wires in the rows' gaps, where the ECO found detours of up to
+# 0.9 pF, so these nets take only a bigger driver, as the ECO lists them.
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set merged {}
+  foreach other $sram_rows {
+    lassign $other x0 y0 x1 y1
+    if {$y0 < [lindex $row 3] && [lindex $row 1] < $y1} {
+      set row [list [expr {min($x0, [lindex $row 0])}] [expr {min($y0, [lindex $row 1])}] \
+        [expr {max($x1, [lindex $row 2])}] [expr {max($y1, [lindex $row 3])}]]
+    } else {
+      lappend merged $other
+    }
+  }
+  set sram_rows [lappend merged $row]
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  if {[llength $points] < 2} continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  foreach row $sram_rows {
+    lassign $row x0 y0 x1 y1
+    if {[tcl::mathfunc::min {*}$ys] < $y0 && [tcl::mathfunc::max {*}$ys] > $y1 && \
+        [tcl::mathfunc::min {*}$xs] < $x1 && [tcl::mathfunc::max {*}$xs] > $x0} {
+      lappend kept_nets [$net getName]
+      break
+    }
+  }
+}
+set_dont_touch [get_nets $kept_nets]
+note "kept [llength $kept_nets] nets across [llength $sram_rows] SRAM rows from buffering"
+
+# Repair slew and capacitance
+# Changed nets are estimated from placement, every other net keeps the extraction.
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Size up the cells of the failing paths
+# Only sizing runs here, since the paths that miss cross SRAM rows. A bigger driver changes only the nets at its
+# own pins, which are routed again alone, in the tracks that their old wires free.
+repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -verbose
+report_slack "sized, on the extraction"
+
+# Repair hold with the test pins free
+# The trims move taps later by up to 0.1 ns at fast, so hold is repaired again, with the scan paths too.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -verbose
+read_constraints func
+unset_dont_touch [get_nets $kept_nets]
+report_slack "repaired, on the extraction"
+
+# Legalize the changed cells alone
+# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again.
+set wanted [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    dict set wanted $name [$inst getLocation]
+  }
+}
+note "trims and repairs added or changed [dict size $wanted] cells, legalized with every other cell locked"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set dbu [$block getDefUnits]
+set farthest 0.0
+set farthest_name ""
+dict for {name place} $wanted {
+  lassign $place x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$move > $farthest} {
+    set farthest $move
+    set farthest_name $name
+  }
+  if {$move > 20.0 && [string match *clock_* $name]} {
+    note [format "legalization moved clock cell %s by %.1f um" $name $move]
+  }
+}
+note [format "legalization moved %s farthest, by %.1f um" $farthest_name $farthest]
+
+# Unroute every net whose pins changed or moved
+set unrouted 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr unrouted
+}
+note "the changes touched $unrouted nets"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_trim_congestion.rpt
+
+# Fill and route the touched nets
+filler_placement $fill_cells
+check_placement -verbose
+detailed_route -output_drc $build/reports/eco_trim_drc.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
+note "detailed route left [detailed_route_num_drvs] violations"
+
+# Repair antennas on the new wires
+set antenna_nets [check_antennas]
+note "$antenna_nets nets break the antenna rules after the route"
+if {![string is integer -strict $antenna_nets]} {
+  utl::error FLW 123 "check_antennas returned $antenna_nets"
+}
+if {$antenna_nets > 0} {
+  remove_fillers
+  repair_antennas -ratio_margin 30 -allow_congestion
+  filler_placement $fill_cells
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco_trim_drc_antenna.rpt -save_guide_updates -verbose 1 \
+    -droute_end_iter 30
+  note "detailed route left [detailed_route_num_drvs] violations after antenna repair"
+  note "[check_antennas] nets break the antenna rules after repair"
+}
+
+# Check supplies and save
+global_connect
+check_supply_pins
+save_stage eco_trim
+
+# Extract the new route and report slack and spread
+# Extraction takes the router's patches out of the database, so it runs after the save.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/eco_trim.spef
+read_scaled_spef $build/eco_trim.spef
+report_slack "trim ECO, extracted"
+report_spread "trim ECO, extracted"
+close $summary
