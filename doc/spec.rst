@@ -191,10 +191,17 @@ band north of the bank into five and the address block's channel into two. A
 trunk crosses the SRAM rows only in the column gap, west of the bank or in the
 east column, so its wires take no detour. Clock nets route on Metal3 to
 Metal5, which have less resistance per um than Metal1 and Metal2. Below each
-tap the tree builder clusters the registers by eight. The taps are then balanced on a global route, first by
-whole stages of ``sg13g2_buf_4`` and then by the size of each tap buffer. Each
-SRAM's clock leaves the free tree at the tap whose arrival gives the planned
-advance, within 500 um of the SRAM's clock pin.
+tap the tree builder clusters the registers by eight. The taps are then
+balanced on a global route, first by whole stages of ``sg13g2_buf_4`` and
+then by the size of each tap buffer. Each SRAM's clock leaves the free tree at
+the tap whose arrival gives the planned advance, within 500 um of the SRAM's
+clock pin. A pad stage takes about 0.14 ns at slow, so once the design is
+routed, a trim ECO on the extraction sets the tap buffer and the one or two
+pads above each tap to other sizes or to delay cells
+(``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``), in steps of 0.01 to
+0.2 ns, until every tap's registers fit a window of 0.1 ns at both corners. The
+same stage gives an SRAM branch whose advance is short a bigger branch
+buffer.
 
 The SRAM read path is the tightest on the SRAM side. Clock to ``A_DOUT`` is
 6.4 ns on the 512x64 at the slow corner, against a period of 8.333 ns with

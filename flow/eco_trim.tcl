@@ -74,9 +74,13 @@ proc cell_masters {} {
   return $masters
 }
 
-# Record the nets and masters as routed
+# Record the nets, masters and places as routed
 set pins_before [net_pins]
 set masters_before [cell_masters]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
 
 # Find each register's tap
 # A tap is the clock_tap buffer that the clock tree stage put at the head of each local tree.
@@ -180,13 +184,15 @@ proc own_cells {tap} {
 
 # Measure each trim of every tap
 # The steps of the tree stage are whole pads of about 0.14 ns at slow. Here the tap buffer, the pad above it and
-# the pad above that take other sizes or a delay cell, which moves the tap by 0.01 to 0.2 ns at slow. Each swap is
+# the pad above that take other sizes or a delay cell, which moves the tap by 0.01 to 0.2 ns at slow. Only cells
+# as narrow as the ones they replace are tried: in a trial of this stage a tap buffer of sg13g2_buf_8 was
+# legalized 164 um away, among locked cells, and its 10 registers came 0.8 ns late after the route. Each swap is
 # made on every tap at once and measured on the extraction, since a timing update after a clock edit takes over
 # a second, and a tap's trims are taken to add up. A swap whose cell drives a clock slew over 0.2 ns at slow is
 # dropped, to keep the typical corner well under the clock slew limit of 0.15 ns.
 set trim_masters [list \
-  {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_1} \
-  {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} \
+  {sg13g2_buf_2 sg13g2_buf_1} \
+  {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} \
   {sg13g2_dlygate4sd1_1}]
 set slew_limit [sta::time_sta_ui 0.2e-9]
 set tap_cells [dict create]
@@ -204,6 +210,7 @@ foreach position {0 1 2} masters $trim_masters {
       if {$cell eq ""} continue
       set original [get_property [get_cells $cell] ref_name]
       if {$original eq $master} continue
+      if {[[[ord::get_db] findMaster $master] getWidth] > [[[ord::get_db] findMaster $original] getWidth]} continue
       replace_cell $cell $master
       dict set swapped $tap [list $cell $original]
     }
@@ -223,8 +230,6 @@ foreach position {0 1 2} masters $trim_masters {
 }
 
 # List every tap's trims with their estimated arrivals
-# A wider cell counts as three changes, since the legalizer, with every other cell locked, can take it far: in a
-# trial of this stage a tap buffer of sg13g2_buf_8 moved 164 um.
 set trials [dict create]
 foreach tap $tap_names {
   set cells [dict get $tap_cells $tap]
@@ -237,9 +242,7 @@ foreach tap $tap_names {
       lappend grown [list [concat $masters [list $original]] $changes $shift]
       if {![dict exists $shifts $tap $position]} continue
       dict for {master step} [dict get $shifts $tap $position] {
-        set width [[[ord::get_db] findMaster $master] getWidth]
-        set cost [expr {$width > [[[ord::get_db] findMaster $original] getWidth] ? 3 : 1}]
-        lappend grown [list [concat $masters [list $master]] [expr {$changes + $cost}] \
+        lappend grown [list [concat $masters [list $master]] [expr {$changes + 1}] \
           [lmap a $shift b $step {expr {$a + $b}}]]
       }
     }
@@ -254,7 +257,8 @@ foreach tap $tap_names {
 # Choose the trims
 # A window of 0.1 ns at each corner is slid over the arrivals in steps of 4 ps, between the latest of the taps'
 # earliest trims and the earliest of their latest, and each tap takes the trim that fits it with the fewest
-# changes, nearest the middle of the window at slow. The pair of windows that needs the fewest changes wins.
+# changed cells, nearest the middle of the window at slow. The pair of windows that needs the fewest changes
+# wins.
 # Without a fit at 0.1 ns the windows grow by 10 ps, up to the specification's skew of 0.15 ns.
 proc choose_trims {window} {
   global trials tap_names
@@ -438,26 +442,60 @@ unset_dont_touch [get_nets $kept_nets]
 report_slack "repaired, on the extraction"
 
 # Legalize the changed cells alone
-# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again.
+# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again. A
+# resized cell that the legalizer takes over 40 um from its place goes back to its old size and place, and the rest
+# are legalized again around it: in a trial of this stage an inverter on the worst path, sized up, moved 138 um.
+proc legalize_changes {} {
+  global block masters_before
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} continue
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+set dbu [$block getDefUnits]
 set wanted [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
+  if {![dict exists $masters_before $name]} {
     dict set wanted $name [$inst getLocation]
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set wanted $name [lrange [dict get $places_before $name] 0 1]
   }
 }
 note "trims and repairs added or changed [dict size $wanted] cells, legalized with every other cell locked"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+legalize_changes
+for {set round 1} {$round <= 3} {incr round} {
+  set restored 0
+  dict for {name place} $wanted {
+    if {![dict exists $masters_before $name]} continue
+    set inst [$block findInst $name]
+    lassign $place x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) <= 40 * $dbu} continue
+    set master [dict get $masters_before $name]
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lassign [dict get $places_before $name] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    note "put $name back as $master, since legalization moved it $move um"
+    incr restored
   }
+  if {!$restored} break
+  legalize_changes
 }
 check_placement -verbose
-set dbu [$block getDefUnits]
 set farthest 0.0
 set farthest_name ""
 dict for {name place} $wanted {
