@@ -165,6 +165,46 @@ proc report_spread {label} {
 }
 set rows_before [report_spread "ECO route, extracted"]
 
+# Advance the late SRAM branches
+# The project's window for the SRAM clock advance at slow is 0.6 to 1.0 ns from the registers' mean. On the
+# trunk tree's first sign-off the four SRAMs of the low row came out at 0.535 to 0.574 ns, at the end of 0.6 mm of
+# wire from a hub. A branch buffer of sg13g2_buf_16 there took 0.048 ns off one branch in a trial, where a bigger
+# repeater took nothing. Each SRAM under 0.65 ns takes the bigger buffer if that brings it earlier. This comes
+# ahead of the tap trims, since the bigger input loads the hub: made after them, in a trial of this stage, it
+# took taps 5 to 7 of the same hub 0.03 ns later.
+proc register_mean {} {
+  global tap_registers
+  set times {}
+  dict for {tap pins} $tap_registers {
+    foreach pin $pins {
+      lappend times [latest_arrival $pin slow]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+  sta::find_timing_cmd 0
+  set before [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
+  if {$before >= 0.65e-9} continue
+  set repeater [[net_driver [[[sta::sta_to_db_inst $cell] findITerm A_CLK] getNet]] getInst]
+  set buffer [[net_driver [[$repeater findITerm A] getNet]] getInst]
+  if {![string match sram_clock_buffer_* [$buffer getName]]} {
+    utl::error FLW 125 "[get_full_name $cell] is not clocked through an SRAM branch buffer"
+  }
+  set original [[$buffer getMaster] getName]
+  replace_cell [$buffer getName] sg13g2_buf_16
+  sta::find_timing_cmd 0
+  set after [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
+  if {$after <= $before} {
+    replace_cell [$buffer getName] $original
+    set after $before
+  }
+  note [format "SRAM clock advance at %s: %.3f ns, then %.3f ns with %s as %s" [get_full_name $cell] \
+    [expr {$before * 1e9}] [expr {$after * 1e9}] [$buffer getName] [[$buffer getMaster] getName]]
+}
+set rows_before [report_spread "SRAM branches advanced, on the extraction"]
+
 # List the cells that clock one tap alone
 # These are the tap buffer and up to two pads above it whose output drives nothing else.
 proc own_cells {tap} {
@@ -320,53 +360,19 @@ note [format "trim windows of %.3f ns from %.3f ns at slow and %.3f ns at fast n
   [expr {$window * 1e9}] [expr {$window_slow * 1e9}] [expr {$window_fast * 1e9}] $total]
 
 # Swap the chosen cells
+set trimmed_cells [dict create]
 foreach tap $tap_names pick $picks {
   set cells [lindex [dict get $trials $tap] 0]
   foreach cell $cells master [lindex $pick 0] {
     if {[get_property [get_cells $cell] ref_name] ne $master} {
       puts "flow: trim $tap: $cell to $master"
       replace_cell $cell $master
+      dict set trimmed_cells $cell 1
     }
   }
 }
 report_spread "trimmed, on the extraction"
 
-# Advance the late SRAM branches
-# The project's window for the SRAM clock advance at slow is 0.6 to 1.0 ns from the registers' mean. On the
-# trunk tree's first sign-off the four SRAMs of the low row came out at 0.535 to 0.574 ns, at the end of 0.6 mm of
-# wire from a hub. A branch buffer of sg13g2_buf_16 there took 0.048 ns off one branch in a trial, where a bigger
-# repeater took nothing. Each SRAM under 0.65 ns takes the bigger buffer if that brings it earlier.
-proc register_mean {} {
-  global tap_registers
-  set times {}
-  dict for {tap pins} $tap_registers {
-    foreach pin $pins {
-      lappend times [latest_arrival $pin slow]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
-  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
-  sta::find_timing_cmd 0
-  set before [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
-  if {$before >= 0.65e-9} continue
-  set repeater [[net_driver [[[sta::sta_to_db_inst $cell] findITerm A_CLK] getNet]] getInst]
-  set buffer [[net_driver [[$repeater findITerm A] getNet]] getInst]
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    utl::error FLW 125 "[get_full_name $cell] is not clocked through an SRAM branch buffer"
-  }
-  set original [[$buffer getMaster] getName]
-  replace_cell [$buffer getName] sg13g2_buf_16
-  sta::find_timing_cmd 0
-  set after [expr {[register_mean] - [latest_arrival $clock_pin slow]}]
-  if {$after <= $before} {
-    replace_cell [$buffer getName] $original
-    set after $before
-  }
-  note [format "SRAM clock advance at %s: %.3f ns, then %.3f ns with %s as %s" [get_full_name $cell] \
-    [expr {$before * 1e9}] [expr {$after * 1e9}] [$buffer getName] [[$buffer getMaster] getName]]
-}
 report_slack "trimmed, on the extraction"
 
 # Take the fill out and start the incremental route
@@ -417,13 +423,80 @@ foreach net [$block getNets] {
     }
   }
 }
-set_dont_touch [get_nets $kept_nets]
+# Find the nets by their exact names, since names with bus brackets match no pattern of get_nets (STA-0361)
+set kept_sta_nets [lmap name $kept_nets {sta::find_net $name}]
+if {"NULL" in $kept_sta_nets} {
+  utl::error FLW 126 "[llength [lsearch -all $kept_sta_nets NULL]] kept nets are not found by name"
+}
+set_dont_touch $kept_sta_nets
 note "kept [llength $kept_nets] nets across [llength $sram_rows] SRAM rows from buffering"
 
 # Repair slew and capacitance
 # Changed nets are estimated from placement, every other net keeps the extraction.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Size up the drivers of the nets that stay over a limit
+# The repair above cannot buffer the kept nets and leaves their drivers as they are: on the trunk tree's first
+# sign-off every slew and capacitance miss lay on such a net, most behind sg13g2_buf_1 fanout buffers. Each
+# driver of a pin over its slew or capacitance limit takes the next size of its own family, for up to four rounds.
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-+0-9.eE]+\s+[-+0-9.eE]+\s+[-+0-9.eE]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 127 "unparsed line in the limit report: $line"
+    }
+  }
+  set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[llength $pins] != $expected} {
+    utl::error FLW 129 "the limit report lists [llength $pins] pins where the timer counts $expected"
+  }
+  return [lsort -unique $pins]
+}
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size && \
+          ($best eq "" || $other_size < $best_size)} {
+        set best [$other getName]
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [dict create]
+  foreach name [limit_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 128 "pin $name of the limit report is not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} continue
+    dict set drivers [[$driver getInst] getName] 1
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [next_size [[$inst getMaster] getName]]
+    if {$master eq "" || [[$inst getMaster] isBlock]} continue
+    replace_cell $name $master
+    incr sized
+  }
+  note "limit round $round: [dict size $drivers] drivers over a limit, $sized sized up"
+  if {!$sized} break
+}
 
 # Size up the cells of the failing paths
 # Only sizing runs here, since the paths that miss cross SRAM rows. A bigger driver changes only the nets at its
@@ -438,19 +511,23 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 read_constraints func
-unset_dont_touch [get_nets $kept_nets]
+unset_dont_touch $kept_sta_nets
 report_slack "repaired, on the extraction"
 
 # Legalize the changed cells alone
-# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again. A
-# resized cell that the legalizer takes over 40 um from its place goes back to its old size and place, and the rest
-# are legalized again around it: in a trial of this stage an inverter on the worst path, sized up, moved 138 um.
+# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again. The
+# trimmed clock cells are locked too, since none is wider than the cell it replaces: left free in a trial of this
+# stage, a tap buffer moved 31.6 um and came 0.1 ns late, and a pad moved 42 um and had its trim put back. A
+# resized cell that the legalizer takes over 40 um from its place goes back to its old size and place, the resizer
+# sizes the path again around it, and the changes are legalized again: in a trial of this stage an inverter on the
+# worst path, sized up, moved 138 um, and put back alone it left setup at -0.538 ns on the stage's extraction.
 proc legalize_changes {} {
-  global block masters_before
+  global block masters_before trimmed_cells
   foreach inst [$block getInsts] {
     if {[$inst isFixed]} continue
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $trimmed_cells $name] || \
+        ([dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -474,26 +551,43 @@ foreach inst [$block getInsts] {
 }
 note "trims and repairs added or changed [dict size $wanted] cells, legalized with every other cell locked"
 legalize_changes
+set kept_sizes {}
 for {set round 1} {$round <= 3} {incr round} {
   set restored 0
-  dict for {name place} $wanted {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {![dict exists $masters_before $name]} continue
-    set inst [$block findInst $name]
-    lassign $place x0 y0
-    lassign [$inst getLocation] x1 y1
-    if {(abs($x1 - $x0) + abs($y1 - $y0)) <= 40 * $dbu} continue
     set master [dict get $masters_before $name]
     if {[[$inst getMaster] getName] eq $master} continue
-    $inst swapMaster [[ord::get_db] findMaster $master]
     lassign [dict get $places_before $name] x y orient
+    lassign [$inst getLocation] x1 y1
+    set move [expr {(abs($x1 - $x) + abs($y1 - $y)) / $dbu}]
+    if {$move <= 40} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
     $inst setOrient $orient
     $inst setLocation $x $y
-    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
     note "put $name back as $master, since legalization moved it $move um"
+    lappend kept_sizes $name
     incr restored
   }
   if {!$restored} break
+
+  # Size again around the cells put back
+  set_dont_touch [get_cells $kept_sizes]
+  repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -verbose
+  report_slack "sized again in round $round, on the extraction"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $wanted $name] && [dict exists $masters_before $name] && \
+        [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      dict set wanted $name [lrange [dict get $places_before $name] 0 1]
+    }
+  }
   legalize_changes
+}
+if {[llength $kept_sizes]} {
+  unset_dont_touch [get_cells $kept_sizes]
 }
 check_placement -verbose
 set farthest 0.0
