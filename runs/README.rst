@@ -82,6 +82,12 @@ clock_trunk_flow, M1 0.0    final grt   +0.070    0.000     +0.053     0        
 clock_trunk_flow, a9e15f6   detail rt.  -0.469    -1.026    -0.016     -         4,027  -
 clock_trunk_flow, ECO       ECO         -0.439    -0.492    +0.044     -         152    -
 address_channel_trial       final grt   -0.635    -1.111    +0.050     0         -      n/a
+trunk_signoff, 6dc4d1b      ECO route   -         -         -          -         0      -
+trunk_signoff, 6dc4d1b      sign-off    -0.314    -0.314    +0.074     -         0      1,018,820
+trim_eco, wide-cell trial   trim ECO    -0.331    -0.331    -0.208     -         0      -
+trim_eco, bf7a377           trim ECO    -0.538    -0.601    +0.049     -         0      -
+trim_eco, bf7a377           sign-off    -0.407    -0.407    +0.080     -         0      1,019,550
+trim_eco, limits trial      trim ECO    +0.040    0.000     +0.018     -         0      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -114,6 +120,13 @@ extraction of the route, before the ECO, and the router's count after its
 antenna repair. The address_channel_trial row is the trial with a partial
 blockage over the address channel, at the old reserve.
 
+The trim ECO rows of trim_eco (trim_eco.rst) have the stage's own
+extraction after its route, with sign-off's capacitance scaling, and hold
+the worse of the two corners. Their routed register spread at slow was
+0.899 ns in the wide-cell trial, 0.139 ns on commit bf7a377 and 0.228 ns
+in the limits trial, and sign-off's clock check read 0.139 ns on commit
+bf7a377 (0.242 ns on commit 6dc4d1b).
+
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of
 clock_regions_trial records skew only too (1.485 ns to 0.621 ns at slow,
@@ -140,8 +153,8 @@ base_final.png shows the routed base of commit 06e26fb,
 lock_fix_final.png the routed design of commit d1cb7a3, and
 port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
 of commit c850072, fitted_rc_final.png that of commit 8e00316, and
-eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst), all
-written by
+eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst) and
+trim_eco_final.png that of commit bf7a377 (trim_eco.rst), all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -150,5 +163,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit 40f4613), and its record check compares
+SIGNOFF_ARGS=--record`` (commit bf7a377), and its record check compares
 later runs with it.

@@ -1,0 +1,143 @@
+Clock trim and sizing ECO
+=========================
+
+On the first sign-off of the trunk tree (runs/trunk_signoff.rst) the
+routed ``core_clk`` registers spread 0.242 ns at slow, the four SRAMs of
+the low row had 0.535 to 0.574 ns of clock advance, and setup, slew and
+capacitance missed on nets that the ECO keeps as routed because they cross
+an SRAM row. The tree stage balances its taps by whole pads of about
+0.14 ns at slow, which is coarser than the target. The stage
+``flow/eco_trim.tcl`` now runs after the ECO route, on that route's
+extraction (``flow/extract_eco.tcl``), with sign-off's capacitance scaling.
+It makes these edits in turn:
+
+- It gives each low-row SRAM branch whose advance is under 0.65 ns an
+  ``sg13g2_buf_16`` branch buffer, where that brings the SRAM earlier.
+- It trims each tap by swapping its tap buffer and the one or two pads
+  above it to ``sg13g2_buf_2``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``
+  or ``sg13g2_dlygate4sd2_1``, none wider than the cell that it replaces.
+  Each swap is measured on every tap at once. The stage then chooses the
+  trims that fit every tap into a window of 0.1 ns at both corners with the
+  fewest changed cells.
+- It repairs slew and capacitance, with the nets across the SRAM rows kept
+  from buffering, and then steps up the size of each driver that stays over
+  a limit.
+- It sizes up the cells of the failing setup paths, with sizing alone, and
+  repairs hold with the test pins free.
+- It legalizes the changed cells with every other cell locked. A resized
+  cell that the legalizer takes over 40 um away goes back to its old size
+  and place, and the path is sized again around it.
+- It routes the touched nets and repairs antennas, then extracts the route
+  and reports slack and spread.
+
+Trials
+------
+
+Each trial ran the stage on the ECO route of commit 6dc4d1b.
+
+The first trial allowed wider cells. Before the route it estimated a
+spread of 0.112 ns at slow and 0.068 ns at fast, and setup +0.064 ns. After
+the route, one tap came out 0.8 ns late::
+
+    flow: legalization moved clock_tap_3 farthest, by 164.0 um
+    flow: trim ECO, extracted, slow: core_clk register arrivals 2.994 to 3.893 ns, spread 0.899 ns
+
+Its ``sg13g2_buf_8`` tap buffer had been legalized 164 um away among the
+locked cells. Without its 10 registers, the taps spread 2.994 to 3.097 ns
+(0.103 ns) on that route, so the trims themselves held through the route.
+From then on, only cells as narrow as the ones that they replace are tried.
+
+On commit bf7a377 the stage itself ran in the flow, in 1,036 s at 14
+threads::
+
+    flow: put _214198_ back as sg13g2_inv_1, since legalization moved it 109 um
+    flow: trim ECO, extracted, slow: setup WNS -0.538 ns, TNS -0.601 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.049 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.012 to 3.151 ns, spread 0.139 ns
+    flow: trim ECO, extracted, fast: core_clk register arrivals 1.280 to 1.361 ns, spread 0.081 ns
+
+Three causes showed in that run. Taps 5 to 7 came out about 0.03 ns later
+than measured, because the bigger SRAM branch buffers, swapped after the
+trims, load the same hub. The trim of ``clock_tap_0`` to ``sg13g2_buf_1``
+launches ``verdict_valid`` 0.086 ns later into the path that misses. And
+the one resize on that path was put back without a second sizing.
+``repair_design`` also left every slew and capacitance miss, since it may
+not buffer the kept nets and did not resize their drivers. Sign-off of that
+commit read setup -0.407 ns, 6 pins over slew and 12 over capacitance. The
+stage now advances the SRAM branches before it measures the trims, sizes
+the drivers over a limit itself, and sizes a path again after a put-back.
+
+Two traps of the timer came up while the stage was written. After a clock
+edit, the tree stage's arrival reader, which runs a slack search for each
+pin, took about 0.3 s a pin. ``sta::vertex_worst_arrival_path`` returned
+the arrivals from before the edit. The stage brings the timer up to date
+once after each set of edits, with ``sta::find_timing_cmd 0``, and then
+reads the arrivals directly. A check of that update on one pad (to
+``sg13g2_dlygate4sd2_1`` and back) moved its register by 0.180 ns at slow
+and back to the same figure.
+
+Sign-off of commit bf7a377
+--------------------------
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` on commit bf7a377
+reused every stage up to the ECO route and its extraction, and ran the trim
+ECO, the final views, the GDS, every sign-off check in both modes and the
+project's own checks::
+
+    SIGNOFF OPEN brume (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.40722 ns (at least 0), counters.verdict_valid$_DFF_PN0_/Q to staging.slot[1].frame_address.memory/A_MEN; 1 of 11555 endpoints miss
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst staging.slot[1].high.memory/A_DIN[41] 1.086 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 12 pins over; worst fanout32563/X 371.1 fF (at most 300)
+    check: ok   slow: core_clk register skew 0.139 ns, within the specification's 0.150 ns
+    check: ok   fast: core_clk register skew 0.081 ns, within the specification's 0.150 ns
+    check: slow: SRAM clock advance least 0.629 ns, greatest 0.829 ns over 12 SRAMs
+
+Antenna, clocks, routing, LVS and DRC pass, and every own check passes,
+the clock check included. Sign-off's extraction read the same skew as the
+stage's own (0.139 ns and 0.081 ns).
+
+========================  ===================  ===================
+Figure                    Commit 6dc4d1b       Commit bf7a377
+========================  ===================  ===================
+core_clk skew, slow       0.242 ns             0.139 ns
+core_clk skew, fast       0.119 ns             0.081 ns
+SRAM advance, slow        0.535 to 0.765 ns    0.629 to 0.829 ns
+Setup, slow               -0.314 ns, 1 end     -0.407 ns, 1 end
+Hold                      +0.074 ns            +0.080 ns
+Slew over, slow           6 pins               6 pins
+Capacitance over, slow    11 pins              12 pins
+Power                     90.5 mW              90.6 mW
+Cell area                 1,018,820 um2        1,019,550 um2
+Verdict                   FAIL (stale rows)    OPEN
+========================  ===================  ===================
+
+Limits trial
+------------
+
+A trial of the next version of the stage (commit b6531c0 without its locked
+trims) ran on the same ECO route, in 14 threads::
+
+    flow: put staging.address_index_q\[1\]$_DFFE_PN0P_ back as sg13g2_sdfrbpq_1, since legalization moved it 269 um
+    flow: detailed route left 0 violations
+    flow: 7 nets break the antenna rules after the route
+    flow: 0 nets break the antenna rules after repair
+    flow: trim ECO, extracted, slow: setup WNS 0.040 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.018 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 2.973 to 3.201 ns, spread 0.228 ns
+
+Setup met on the stage's extraction, which read 0.09 to 0.13 ns worse
+than sign-off's on the earlier runs. The spread came from two taps that
+the legalizer moved: ``clock_tap_19``, trimmed to ``sg13g2_buf_1``, moved
+31.6 um and came out at 3.191 to 3.201 ns, and the pad above
+``clock_tap_44`` moved 42 um, so its trim was put back and the tap stayed
+at 2.973 ns. Since no trimmed cell is wider than the one that it replaces,
+commit b6531c0 locks the trimmed cells in place. Of the drivers that the
+limit rounds sized up, several were put back, among them both
+``staging.address_index_q`` flops (241 and 269 um), so some capacitance
+misses will stay.
+
+The same trial showed that the ECO's list of kept nets did not reach every
+net: names with bus brackets match no pattern of ``get_nets``, and 274 of
+the ECO's lookups warned (STA-0361), so those nets were not kept from
+buffering there. The trim ECO finds its kept nets by exact name from
+commit b6531c0 on; the ECO stage itself still has the fault.
