@@ -141,3 +141,39 @@ net: names with bus brackets match no pattern of ``get_nets``, and 274 of
 the ECO's lookups warned (STA-0361), so those nets were not kept from
 buffering there. The trim ECO finds its kept nets by exact name from
 commit b6531c0 on; the ECO stage itself still has the fault.
+
+Commit b6531c0
+--------------
+
+The stage of commit b6531c0 ran in the flow in 2,430 s at 14 threads, on
+the same ECO route. It gave seven SRAM branches the bigger buffer (the
+four of the low row from 0.521 to 0.570 ns up to 0.570 to 0.613 ns before
+the trims), trimmed the taps with 43 changed cells, and sized 14 drivers
+over a limit::
+
+    flow: trim windows of 0.100 ns from 3.033 ns at slow and 1.259 ns at fast need 43 changed cells
+    flow: limit round 1: 15 drivers over a limit, 14 sized up
+    flow: put staging.address_index_q\[0\]$_DFFE_PN0P_ back as sg13g2_sdfrbpq_1, since legalization moved it 241 um
+    flow: sized again in round 1, on the extraction, slow: setup WNS 0.109 ns, TNS 0.000 ns
+    flow: 2 nets break the antenna rules after repair
+    flow: trim ECO, extracted, slow: setup WNS 0.040 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.049 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.039 to 3.139 ns, spread 0.099 ns
+    flow: trim ECO, extracted, fast: core_clk register arrivals 1.293 to 1.366 ns, spread 0.073 ns
+
+No trimmed cell moved. Sign-off's checks of slack, electrical, clocks and
+antenna on its final views (``signoff run signoff/brume.toml --only
+slack,electrical,clocks,antenna``, with the pending rows of commit
+f313ec2) read::
+
+    figures: period_ns=8.333 setup_slack_ns=0.10832 hold_slack_ns=0.080874
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row brume:slack:setup/func/slow_1p08V_125C: remove the row
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst staging.slot[1].frame_address.memory/A_DIN[13] 0.7198 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst staging.address_index_q[0]$_DFFE_PN0P_/Q 312.6 fF (at most 300)
+    fail nets: 2 nets break an antenna rule: net27175 on Metal2 at place27175/A (ratio 246.44, at most 200.00), net31356 on Metal2 at _140875_/A2 (ratio 225.15, at most 200.00)
+    PASS  clocks       22 of 22 items passed, 367 s
+
+Setup is met at every corner, by 0.108 ns at slow, so its pending row is
+removed. Two nets that the stage's route made break the antenna rule after
+its repair, and they stand in a new pending row. The two capacitance misses
+are the ``staging.address_index_q`` flops that the stage put back.
