@@ -88,6 +88,8 @@ trim_eco, wide-cell trial   trim ECO    -0.331    -0.331    -0.208     -        
 trim_eco, bf7a377           trim ECO    -0.538    -0.601    +0.049     -         0      -
 trim_eco, bf7a377           sign-off    -0.407    -0.407    +0.080     -         0      1,019,550
 trim_eco, limits trial      trim ECO    +0.040    0.000     +0.018     -         0      -
+trim_eco, b6531c0           trim ECO    +0.040    0.000     +0.049     -         0      -
+trim_eco, b6531c0           sign-off    +0.108    0.000     +0.081     -         0      1,020,320
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -124,8 +126,9 @@ The trim ECO rows of trim_eco (trim_eco.rst) have the stage's own
 extraction after its route, with sign-off's capacitance scaling, and hold
 the worse of the two corners. Their routed register spread at slow was
 0.899 ns in the wide-cell trial, 0.139 ns on commit bf7a377 and 0.228 ns
-in the limits trial, and sign-off's clock check read 0.139 ns on commit
-bf7a377 (0.242 ns on commit 6dc4d1b).
+in the limits trial and 0.099 ns on commit b6531c0, and sign-off's clock
+check read 0.099 ns on commit b6531c0, 0.139 ns on commit bf7a377 and
+0.242 ns on commit 6dc4d1b.
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of
@@ -154,7 +157,7 @@ lock_fix_final.png the routed design of commit d1cb7a3, and
 port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
 of commit c850072, fitted_rc_final.png that of commit 8e00316, and
 eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst) and
-trim_eco_final.png that of commit bf7a377 (trim_eco.rst), all written by
+trim_eco_final.png that of commit b6531c0 (trim_eco.rst), all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -163,5 +166,5 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit bf7a377), and its record check compares
+SIGNOFF_ARGS=--record`` (commit b6531c0), and its record check compares
 later runs with it.

@@ -177,3 +177,17 @@ Setup is met at every corner, by 0.108 ns at slow, so its pending row is
 removed. Two nets that the stage's route made break the antenna rule after
 its repair, and they stand in a new pending row. The two capacitance misses
 are the ``staging.address_index_q`` flops that the stage put back.
+
+The full ``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` of commit
+b6531c0 then ran to its verdict, with the pending rows of commit f313ec2::
+
+    SIGNOFF FAIL brume (not signed off): 25 passed; failed: antenna, slack; open: mutants, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    check: ok   slow: core_clk register skew 0.099 ns, within the specification's 0.150 ns
+    check: ok   fast: core_clk register skew 0.073 ns, within the specification's 0.150 ns
+    check: slow: SRAM clock advance least 0.633 ns, greatest 0.836 ns over 12 SRAMs
+
+Slack failed only on the setup row that matched nothing, and antenna on
+the two nets, which had no row when the run started. Routing, LVS and DRC
+pass, and every own check passes. With the rows of commit e13d186, the
+rerun of slack and antenna alone read slack PASS and antenna OPEN. The
+layout picture runs/trim_eco_final.png is of this commit.
