@@ -6,6 +6,7 @@ source flow/clock.tcl
 set ::clock_tree_built 1
 load_stage eco_route {slow fast}
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 file mkdir $build/reports
 set summary [open $build/reports/eco_trim.txt w]
 
@@ -484,18 +485,34 @@ for {set round 1} {$round <= 4} {incr round} {
     set iterm [sta::sta_to_db_pin $pin]
     set driver [net_driver [$iterm getNet]]
     if {$driver eq ""} continue
-    dict set drivers [[$driver getInst] getName] 1
+    dict set drivers [[$driver getInst] getName] [[$iterm getNet] getName]
   }
   set sized 0
-  foreach name [dict keys $drivers] {
+  set buffered 0
+  dict for {name net_name} $drivers {
     set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} continue
     set master [next_size [[$inst getMaster] getName]]
-    if {$master eq "" || [[$inst getMaster] isBlock]} continue
-    replace_cell $name $master
-    incr sized
+    if {$master ne ""} {
+      replace_cell $name $master
+      incr sized
+      continue
+    }
+    # A driver of the biggest size in its family takes a buffer beside its output, which then drives the
+    # whole net: on the sign-off of commit b6531c0 an sg13g2_o21ai_1 stayed over the slew limit at an SRAM address
+    # pin. The buffer's input net is a stub, so the reason to keep the net from buffering does not apply.
+    set net [sta::find_net $net_name]
+    lassign [[net_driver [$block findNet $net_name]] getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 130 "the output pin of $name has no place"
+    }
+    unset_dont_touch $net
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name limit_buffer
+    incr buffered
   }
-  note "limit round $round: [dict size $drivers] drivers over a limit, $sized sized up"
-  if {!$sized} break
+  note "limit round $round: [dict size $drivers] drivers over a limit, $sized sized up, $buffered buffered"
+  if {!$sized && !$buffered} break
 }
 
 # Size up the cells of the failing paths
@@ -515,19 +532,378 @@ unset_dont_touch $kept_sta_nets
 report_slack "repaired, on the extraction"
 
 # Legalize the changed cells alone
-# Every unchanged cell is locked, as in the ECO, so that only the changed cells' own nets are routed again. The
-# trimmed clock cells are locked too, since none is wider than the cell it replaces: left free in a trial of this
-# stage, a tap buffer moved 31.6 um and came 0.1 ns late, and a pad moved 42 um and had its trim put back. A
-# resized cell that the legalizer takes over 40 um from its place goes back to its old size and place, the resizer
-# sizes the path again around it, and the changes are legalized again: in a trial of this stage an inverter on the
-# worst path, sized up, moved 138 um, and put back alone it left setup at -0.538 ns on the stage's extraction.
+# Every unchanged cell is locked, as in the ECO, once the cells beside the changed ones have made room for them
+# (below), so that only the changed and pushed cells' own nets are routed again. The trimmed clock cells are
+# locked too, since none is wider than the cell it replaces: left free in a trial of this stage, a tap buffer
+# moved 31.6 um and came 0.1 ns late, and a pad moved 42 um and had its trim put back. A resized cell that the
+# legalizer takes over 40 um from its place goes back to its old size and place, the resizer sizes the path again
+# around it, and the changes are legalized again: in a trial of this stage an inverter on the worst path, sized
+# up, moved 138 um, and put back alone it left setup at -0.538 ns on the stage's extraction.
+
+# Make room for the changed cells beside their places
+# Legalized among locked cells alone, in the dense rows beside the SRAMs, a grown cell found room only far off: on
+# the sign-off of commit b6531c0 both address_index_q flops, sized up, had moved 241 and 269 um and were put back,
+# which left their nets over the capacitance limit, and three SRAM branch buffers of sg13g2_buf_16 moved 32 to
+# 40 um. Here each changed or new cell takes the site, in its own row or up to two rows off and 30 sites to either
+# side, that costs the least movement, its own counted twice: either the cells on either side of it are pushed
+# along the row into the nearest gaps, or the cells in its way move to gaps in the rows nearby. No cell in the way
+# moves over 10 um, and SRAMs, blockages, clock tree cells and trimmed cells do not move. A moved cell's nets are
+# routed again with the changed ones. A cell with no such place is left to the legalizer. On the routed database
+# of commit b6531c0, with both address_index_q flops, the 12 SRAM branch buffers and two wire buffers sized up, 17
+# of these 22 cells found room, the cells in their way moving at most 8.52 um.
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc push_cost {items sx0 sx1 a width low high max_shift} {
+  set b [expr {$a + $width}]
+  if {$a < $sx0 || $b > $sx1} {
+    return ""
+  }
+  set left {}
+  set right {}
+  foreach item $items {
+    lassign $item x0 x1
+    if {$x0 + $x1 < $a + $b} {
+      lappend left $item
+    } else {
+      lappend right $item
+    }
+  }
+  set cost 0
+  set moves {}
+  set bound $b
+  foreach item $right {
+    lassign $item x0 x1 name movable
+    if {$x0 >= $bound} break
+    set shift [expr {$bound - $x0}]
+    if {!$movable || $shift > $max_shift} {
+      return ""
+    }
+    set bound [expr {$x1 + $shift}]
+    if {$bound > $sx1 || $bound > $high} {
+      return ""
+    }
+    lappend moves [list $name $shift]
+    incr cost $shift
+  }
+  set bound $a
+  foreach item [lreverse $left] {
+    lassign $item x0 x1 name movable
+    if {$x1 <= $bound} break
+    set shift [expr {$x1 - $bound}]
+    if {!$movable || $shift > $max_shift} {
+      return ""
+    }
+    set bound [expr {$x0 - $shift}]
+    if {$bound < $sx0 || $bound < $low} {
+      return ""
+    }
+    lappend moves [list $name [expr {-$shift}]]
+    incr cost $shift
+  }
+  return [list $cost $moves]
+}
+proc make_room {cells} {
+  global block dbu trimmed_cells
+  set room_made {}
+  set max_shift [expr {10 * $dbu}]
+  set reach [expr {40 * $dbu}]
+  set segments {}
+  set by_y [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x0 y0
+    set step [$row getSpacing]
+    dict lappend by_y $y0 [llength $segments]
+    lappend segments [list $x0 [expr {$x0 + [$row getSiteCount] * $step}] $y0 [[$row getSite] getHeight] $step \
+      [$row getOrient]]
+  }
+  set row_height [lindex $segments 0 3]
+  set placing [dict create]
+  foreach cell $cells {
+    dict set placing [lindex $cell 0] 1
+  }
+  set items [dict create]
+  set walls {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placing $name]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    set movable [expr {$status eq "PLACED" && ![[$inst getMaster] isBlock] && \
+      ![dict exists $trimmed_cells $name] && ![clock_driver $inst]}]
+    set segment ""
+    if {[$box getDY] == $row_height && [dict exists $by_y [$box yMin]]} {
+      foreach index [dict get $by_y [$box yMin]] {
+        lassign [lindex $segments $index] sx0 sx1
+        if {[$box xMin] >= $sx0 && [$box xMax] <= $sx1} {
+          set segment $index
+          break
+        }
+      }
+    }
+    if {$segment ne ""} {
+      dict lappend items $segment [list [$box xMin] [$box xMax] $name $movable]
+    } else {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend walls [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      } else {
+        lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach wall $walls {
+    lassign $wall wx0 wy0 wx1 wy1
+    foreach segment $segments index [lsearch -all $segments *] {
+      lassign $segment sx0 sx1 sy height
+      if {$wy0 < $sy + $height && $wy1 > $sy && $wx0 < $sx1 && $wx1 > $sx0} {
+        dict lappend items $index [list $wx0 $wx1 wall 0]
+      }
+    }
+  }
+  # A resized cell's old place stays taken until its turn, and after it if it finds no room, so that it can go
+  # back there
+  set reserved [dict create]
+  foreach cell $cells {
+    lassign $cell name x y old_width
+    if {!$old_width || ![dict exists $by_y $y]} continue
+    foreach index [dict get $by_y $y] {
+      lassign [lindex $segments $index] sx0 sx1
+      if {$x >= $sx0 && $x + $old_width <= $sx1} {
+        dict lappend items $index [list $x [expr {$x + $old_width}] "reserved $name" 0]
+        dict set reserved $name $index
+        break
+      }
+    }
+  }
+  dict for {index list} $items {
+    dict set items $index [lsort -integer -index 0 $list]
+  }
+  set placed 0
+  set pushed [dict create]
+  foreach cell $cells {
+    lassign $cell name x y
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    if {[dict exists $reserved $name]} {
+      set index [dict get $reserved $name]
+      set kept {}
+      foreach item [dict get $items $index] {
+        if {[lindex $item 2] ne "reserved $name"} {
+          lappend kept $item
+        }
+      }
+      dict set items $index $kept
+    }
+    set low [expr {$x - $reach}]
+    set high [expr {$x + $reach}]
+    set nearby [dict create]
+    set gaps {}
+    foreach segment $segments index [lsearch -all $segments *] {
+      lassign $segment sx0 sx1 sy height step
+      if {abs($sy - $y) > 3 * $height + $height / 2 || $sx1 < $low || $sx0 > $high} continue
+      set near {}
+      set from [expr {max($sx0, $low)}]
+      if {[dict exists $items $index]} {
+        foreach item [dict get $items $index] {
+          lassign $item x0 x1
+          if {$x1 > $low - $width && $x0 < $high + $width} {
+            lappend near $item
+            if {$x0 > $from} {
+              lappend gaps [list $index $from $x0]
+            }
+            set from [expr {max($from, $x1)}]
+          }
+        }
+      }
+      if {$from < min($sx1, $high)} {
+        lappend gaps [list $index $from [expr {min($sx1, $high)}]]
+      }
+      dict set nearby $index $near
+    }
+    set best ""
+    dict for {index near} $nearby {
+      lassign [lindex $segments $index] sx0 sx1 sy height step orient
+      set dy [expr {abs($sy - $y)}]
+      if {$dy > 2 * $height + $height / 2} continue
+      set site [expr {round(double($x - $sx0) / $step)}]
+      for {set offset -30} {$offset <= 30} {incr offset} {
+        set a [expr {$sx0 + ($site + $offset) * $step}]
+        set b [expr {$a + $width}]
+        if {$a < $sx0 || $b > $sx1} continue
+        set here [expr {2 * (abs($a - $x) + $dy)}]
+        set trial [push_cost $near $sx0 $sx1 $a $width $low $high $max_shift]
+        if {$trial ne ""} {
+          set cost [expr {[lindex $trial 0] + $here}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $a [lmap move [lindex $trial 1] {
+              lassign $move other shift
+              list $other $index $index $shift
+            }]]
+          }
+        }
+        # Or move the cells in the way to gaps in the rows nearby
+        set free {}
+        foreach gap $gaps {
+          lassign $gap gap_index g0 g1
+          if {$gap_index == $index && $g0 < $b && $g1 > $a} {
+            if {$g0 < $a} {
+              lappend free [list $gap_index $g0 $a]
+            }
+            if {$g1 > $b} {
+              lappend free [list $gap_index $b $g1]
+            }
+          } else {
+            lappend free $gap
+          }
+        }
+        set cost $here
+        set moves {}
+        foreach item $near {
+          lassign $item x0 x1 other movable
+          if {$x1 <= $a || $x0 >= $b} continue
+          if {!$movable} {
+            set cost ""
+            break
+          }
+          set size [expr {$x1 - $x0}]
+          set pick ""
+          foreach gap $free position [lsearch -all $free *] {
+            lassign $gap gap_index g0 g1
+            lassign [lindex $segments $gap_index] gx0 gx1 gy gheight gstep
+            set first [expr {$gx0 + int(ceil(double($g0 - $gx0) / $gstep)) * $gstep}]
+            set last [expr {$gx0 + int(floor(double($g1 - $size - $gx0) / $gstep)) * $gstep}]
+            if {$last < $first} continue
+            set at [expr {min(max($x0, $first), $last)}]
+            set at [expr {$gx0 + int(round(double($at - $gx0) / $gstep)) * $gstep}]
+            set at [expr {min(max($at, $first), $last)}]
+            set distance [expr {abs($at - $x0) + abs($gy - $sy)}]
+            if {$distance > $max_shift} continue
+            if {$pick eq "" || $distance < [lindex $pick 0]} {
+              set pick [list $distance $position $gap_index $at $g0 $g1]
+            }
+          }
+          if {$pick eq ""} {
+            set cost ""
+            break
+          }
+          lassign $pick distance position gap_index at g0 g1
+          set free [lreplace $free $position $position [list $gap_index $g0 $at] \
+            [list $gap_index [expr {$at + $size}] $g1]]
+          lappend moves [list $other $index $gap_index [expr {$at - $x0}]]
+          incr cost $distance
+        }
+        if {$cost ne "" && ($best eq "" || $cost < [lindex $best 0])} {
+          set best [list $cost $index $a $moves]
+        }
+      }
+    }
+    if {$best eq ""} {
+      if {[dict exists $reserved $name]} {
+        set index [dict get $reserved $name]
+        dict set items $index [lsort -integer -index 0 [concat [dict get $items $index] \
+          [list [list $x [expr {$x + [lindex $cell 3]}] "reserved $name" 0]]]]
+      }
+      continue
+    }
+    lassign $best cost index a moves
+    lassign [lindex $segments $index] sx0 sx1 sy height step orient
+    set touched [dict create]
+    foreach move $moves {
+      lassign $move other from to shift
+      set neighbour [$block findInst $other]
+      lassign [$neighbour getLocation] nx ny
+      lassign [lindex $segments $to] tx0 tx1 ty theight tstep torient
+      if {$to != $from} {
+        $neighbour setOrient $torient
+      }
+      $neighbour setLocation [expr {$nx + $shift}] $ty
+      set distance [expr {abs($shift) + abs($ty - $ny)}]
+      dict set pushed $other [expr {([dict exists $pushed $other] ? [dict get $pushed $other] : 0) + $distance}]
+      set kept {}
+      foreach item [dict get $items $from] {
+        if {[lindex $item 2] ne $other} {
+          lappend kept $item
+        }
+      }
+      dict set items $from $kept
+      set box [$neighbour getBBox]
+      dict lappend items $to [list [$box xMin] [$box xMax] $other 1]
+      dict set touched $from 1
+      dict set touched $to 1
+    }
+    $inst setOrient $orient
+    $inst setLocation $a $sy
+    set box [$inst getBBox]
+    if {[$box xMin] != $a || [$box yMin] != $sy} {
+      utl::error FLW 131 "$name placed at $a $sy has its box at [$box xMin] [$box yMin]"
+    }
+    $inst setPlacementStatus PLACED
+    dict lappend items $index [list $a [expr {$a + $width}] $name 0]
+    dict set touched $index 1
+    foreach touched_index [dict keys $touched] {
+      dict set items $touched_index [lsort -integer -index 0 [dict get $items $touched_index]]
+    }
+    lappend room_made $name
+    incr placed
+  }
+  set farthest 0
+  dict for {other distance} $pushed {
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  note [format "made room for %d of %d cells by moving %d cells, at most %.2f um" $placed [llength $cells] \
+    [dict size $pushed] [expr {$farthest / double($dbu)}]]
+  return $room_made
+}
 proc legalize_changes {} {
-  global block masters_before trimmed_cells
+  global block masters_before places_before trimmed_cells kept_sizes
+  set cells {}
   foreach inst [$block getInsts] {
     if {[$inst isFixed]} continue
     set name [$inst getName]
-    if {[dict exists $trimmed_cells $name] || \
-        ([dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName])} {
+    if {[dict exists $trimmed_cells $name]} continue
+    if {![dict exists $masters_before $name]} {
+      lappend cells [list $name {*}[$inst getLocation] 0 [[$inst getMaster] getWidth]]
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName] || $name in $kept_sizes} {
+      lappend cells [list $name {*}[lrange [dict get $places_before $name] 0 1] \
+        [[[ord::get_db] findMaster [dict get $masters_before $name]] getWidth] [[$inst getMaster] getWidth]]
+    }
+  }
+  # The cells put back come first, so that they find their old places again
+  set order {}
+  set placing [dict create]
+  foreach cell [lsort -integer -decreasing -index 4 $cells] {
+    lassign $cell name
+    dict set placing $name 1
+    if {$name in $kept_sizes} {
+      set order [linsert $order 0 [lrange $cell 0 3]]
+    } else {
+      lappend order [lrange $cell 0 3]
+    }
+  }
+  set room_made [dict create]
+  foreach name [make_room $order] {
+    dict set room_made $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} continue
+    set name [$inst getName]
+    if {[dict exists $trimmed_cells $name] || [dict exists $room_made $name] || (![dict exists $placing $name] && \
+        [dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -538,7 +914,6 @@ proc legalize_changes {} {
     }
   }
 }
-set dbu [$block getDefUnits]
 set wanted [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
@@ -550,8 +925,22 @@ foreach inst [$block getInsts] {
   }
 }
 note "trims and repairs added or changed [dict size $wanted] cells, legalized with every other cell locked"
-legalize_changes
 set kept_sizes {}
+legalize_changes
+
+# Read the extraction again after each legalization
+# The resizer estimates a net that it changes from placement, and a cell put back changes its nets again: in a
+# trial of this stage, with _214198_ put back, the net from place23007 to it read 0.006 pF on that estimate where
+# the extraction has 0.216 pF, so the worst path read +0.567 ns where it had -0.525 ns, it was not sized again, and
+# the route came out at -0.557 ns. The resized, moved and put back cells keep their wires, so the extraction holds
+# for their nets; a net that a buffer split (hold buffers, the limit buffers) loses its wire there (STA-1651), on
+# paths that hold repair made longer. The changed cells are sized again while setup misses on the extraction.
+proc worst_setup {} {
+  set worst [find_timing_paths -scenes slow -path_delay max -group_path_count 1]
+  return [tcl::mathfunc::min {*}[lmap path $worst {$path slack}]]
+}
+read_scaled_spef $build/eco_route.spef
+report_slack "legalized, on the extraction"
 for {set round 1} {$round <= 3} {incr round} {
   set restored 0
   foreach inst [$block getInsts] {
@@ -570,10 +959,12 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend kept_sizes $name
     incr restored
   }
-  if {!$restored} break
+  if {!$restored && [worst_setup] >= 0} break
 
-  # Size again around the cells put back
-  set_dont_touch [get_cells $kept_sizes]
+  # Size again around the cells put back, or while setup misses
+  if {[llength $kept_sizes]} {
+    set_dont_touch [get_cells $kept_sizes]
+  }
   repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -verbose
   report_slack "sized again in round $round, on the extraction"
@@ -585,6 +976,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   legalize_changes
+  read_scaled_spef $build/eco_route.spef
+  report_slack "legalized in round $round, on the extraction"
 }
 if {[llength $kept_sizes]} {
   unset_dont_touch [get_cells $kept_sizes]
@@ -631,15 +1024,21 @@ note "$antenna_nets nets break the antenna rules after the route"
 if {![string is integer -strict $antenna_nets]} {
   utl::error FLW 123 "check_antennas returned $antenna_nets"
 }
-if {$antenna_nets > 0} {
+# The route of a repair's diodes can break the rules on another net: on the sign-off of commit b6531c0 one repair
+# took 7 nets to 2, so the repair is made again, up to three times, while any net breaks them.
+for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 30 -allow_congestion
   filler_placement $fill_cells
   check_placement -verbose
-  detailed_route -output_drc $build/reports/eco_trim_drc_antenna.rpt -save_guide_updates -verbose 1 \
+  detailed_route -output_drc $build/reports/eco_trim_drc_antenna_$round.rpt -save_guide_updates -verbose 1 \
     -droute_end_iter 30
-  note "detailed route left [detailed_route_num_drvs] violations after antenna repair"
-  note "[check_antennas] nets break the antenna rules after repair"
+  note "detailed route left [detailed_route_num_drvs] violations after antenna repair $round"
+  set antenna_nets [check_antennas]
+  if {![string is integer -strict $antenna_nets]} {
+    utl::error FLW 123 "check_antennas returned $antenna_nets"
+  }
+  note "$antenna_nets nets break the antenna rules after repair $round"
 }
 
 # Check supplies and save
