@@ -3,16 +3,16 @@ brume,bench_port_bits_per_cycle,16.001
 brume,bench_traffic_end_ns,225792
 brume,bench_traffic_start_ns,2603.6
 brume,bench_verdict_cycles,17
-brume,cell_area_um2,1.02032e+06
+brume,cell_area_um2,1.02034e+06
 brume,core_area_um2,3.02921e+06
 brume,die_area_um2,3.16037e+06
 brume,excepted_endpoints,11061
 brume,exceptions,30
-brume,hold_slack_ns,0.080874
+brume,hold_slack_ns,0.082853
 brume,max_delays_ns,8.333
 brume,period_ns,8.333
-brume,power_mw,90.6408
-brume,setup_slack_ns,0.108316
+brume,power_mw,90.607
+brume,setup_slack_ns,0.156134
 brume,synth_cells,114186
 brume,timed_endpoints,36633
-brume,wire_length_um,4.41898e+06
+brume,wire_length_um,4.42283e+06
