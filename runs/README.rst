@@ -90,6 +90,8 @@ trim_eco, bf7a377           sign-off    -0.407    -0.407    +0.080     -        
 trim_eco, limits trial      trim ECO    +0.040    0.000     +0.018     -         0      -
 trim_eco, b6531c0           trim ECO    +0.040    0.000     +0.049     -         0      -
 trim_eco, b6531c0           sign-off    +0.108    0.000     +0.081     -         0      1,020,320
+trim_eco, room trial        trim ECO    -0.557    -0.611    +0.048     -         0      -
+trim_eco, 1ee0d80           trim ECO    +0.092    0.000     +0.047     -         0      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners

@@ -191,3 +191,78 @@ the two nets, which had no row when the run started. Routing, LVS and DRC
 pass, and every own check passes. With the rows of commit e13d186, the
 rerun of slack and antenna alone read slack PASS and antenna OPEN. The
 layout picture runs/trim_eco_final.png is of this commit.
+
+Room beside the changed cells, commit 1ee0d80
+---------------------------------------------
+
+On commit b6531c0 the legalizer, with every unchanged cell locked, took
+the sized-up ``staging.address_index_q`` flops 241 and 269 um away and
+the wire buffers ``wire32437`` and ``wire32438`` (the drivers of
+``A_DIN[12]`` and ``A_DIN[13]`` of the frame-address SRAMs of slots 1 and
+3) over 100 um, so all were put back, and two antenna nets were left after
+one repair. Commit 1ee0d80 changes the trim ECO in four ways:
+
+- Before legalization, each changed or new cell takes the site nearest its
+  old place, in its row or two rows off and 30 sites to either side, that
+  costs the least movement: the cells beside it are pushed along the row
+  into the nearest gaps, or the cells in its way move to gaps in rows
+  nearby, none by over 10 um. Clock tree cells, trimmed cells, SRAMs and
+  blockages do not move. A resized cell's old place stays taken until its
+  turn. Only cells with no such place go to the legalizer.
+- After each legalization the stage reads the extraction again and sizes
+  again while setup misses on it.
+- A driver over a limit with no bigger size in its family gets an
+  sg13g2_buf_4 beside its output.
+- Antenna repair runs up to three times while a net breaks the rules.
+
+Probes of the room step alone on the ECO route database (``openroad``
+scripts outside the flow, run on this machine): with the flops, the 12
+SRAM branch buffers and both wire buffers sized up, 17 of 22 cells found
+room (cells in their way moved at most 8.52 um); legalizing with the
+neighbours left free in a window of 15 um instead moved single cells by up
+to 158 um. The two wire buffers never found room: within 40 um and eight rows
+of ``wire32437`` the rows hold only 24 free sites, in gaps of one to eight
+sites. The figure of 17 of 22 in the stage's comment comes from the probe
+before the old places were reserved; with the reservation neither wire
+buffer found room in the probe.
+
+The first run of the room step (without the second reading of the
+extraction) ended at setup -0.557 ns on its own extraction, on the path
+from ``counters.verdict_valid`` to ``staging.slot[1].frame_address``
+``A_MEN``. A rerun of that stage's steps up to legalization showed why:
+with ``_214198_`` put back, the resizer's placement estimate of the net
+from ``place23007`` read 0.006 pF where the extraction has 0.216 pF, so
+the path read +0.567 ns and its two buffers ``place24465`` and
+``place23007`` stayed at sg13g2_buf_2 (commit b6531c0 had sized both to
+sg13g2_buf_4). Read again, the extraction put it at -0.525 ns. The
+reading after each legalization is the fix; on it, nets that a hold or
+limit buffer split lose their wire (672 STA-1651 warnings over the reads,
+about 84 nets, on paths that hold repair made longer).
+
+The stage of commit 1ee0d80 ran in the flow in 3,478 s at 14 threads, on
+the same ECO route::
+
+    flow: limit round 1: 15 drivers over a limit, 14 sized up, 1 buffered
+    flow: made room for 87 of 107 cells by moving 304 cells, at most 9.96 um
+    flow: legalized, on the extraction, slow: setup WNS -0.288 ns, TNS -0.288 ns
+    flow: put wire32438 back as sg13g2_buf_4, since legalization moved it 154 um
+    flow: put wire32437 back as sg13g2_buf_4, since legalization moved it 165 um
+    flow: put _214198_ back as sg13g2_inv_1, since legalization moved it 109 um
+    flow: made room for 110 of 110 cells by moving 12 cells, at most 1.44 um
+    flow: legalized in round 1, on the extraction, slow: setup WNS 0.109 ns, TNS 0.000 ns
+    flow: the changes touched 1223 nets
+    flow: 11 nets break the antenna rules after the route
+    flow: 0 nets break the antenna rules after repair 1
+    flow: trim ECO, extracted, slow: setup WNS 0.092 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.047 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.033 to 3.132 ns, spread 0.099 ns
+    flow: trim ECO, extracted, fast: core_clk register arrivals 1.289 to 1.368 ns, spread 0.079 ns
+
+Both ``staging.address_index_q`` flops kept their bigger size, so their
+capacitance misses should be gone; both wire buffers were put back, so the
+slew misses at ``A_DIN[12]`` and ``A_DIN[13]`` are expected to stay. The
+antenna row was removed (commit 0eb5252). The room step moved 304 cells,
+so the route touched 1,223 nets where commit b6531c0 touched 292, and the
+stage took 3,478 s instead of 2,430 s. These are the stage's own figures:
+the full ``make signoff`` of commit 0eb5252 was started on this build, and
+its verdict is not part of this record.
