@@ -92,6 +92,7 @@ trim_eco, b6531c0           trim ECO    +0.040    0.000     +0.049     -        
 trim_eco, b6531c0           sign-off    +0.108    0.000     +0.081     -         0      1,020,320
 trim_eco, room trial        trim ECO    -0.557    -0.611    +0.048     -         0      -
 trim_eco, 1ee0d80           trim ECO    +0.092    0.000     +0.047     -         0      -
+trim_eco, 0eb5252           sign-off    +0.156    0.000     +0.083     -         0      1,020,300
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners

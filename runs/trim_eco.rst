@@ -263,6 +263,23 @@ capacitance misses should be gone; both wire buffers were put back, so the
 slew misses at ``A_DIN[12]`` and ``A_DIN[13]`` are expected to stay. The
 antenna row was removed (commit 0eb5252). The room step moved 304 cells,
 so the route touched 1,223 nets where commit b6531c0 touched 292, and the
-stage took 3,478 s instead of 2,430 s. These are the stage's own figures:
-the full ``make signoff`` of commit 0eb5252 was started on this build, and
-its verdict is not part of this record.
+stage took 3,478 s instead of 2,430 s. The full ``make signoff SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` of commit 0eb5252 on this build read::
+
+    SIGNOFF OPEN brume (not signed off): 27 passed; open: mutants, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.15613 hold_slack_ns=0.082853 power_mw=90.607 cell_area_um2=1.0203e+06
+    check: ok   slow: core_clk register skew 0.099 ns, within the specification's 0.150 ns
+    check: ok   fast: core_clk register skew 0.079 ns, within the specification's 0.150 ns
+    check: slow: SRAM clock advance least 0.642 ns, greatest 0.837 ns over 12 SRAMs
+
+Its slow-corner slew and capacitance reports list::
+
+    staging.slot[1].frame_address.memory/A_DIN[13]    0.595200    0.731604   -0.136404 (VIOLATED)
+    staging.slot[1].frame_address.memory/A_DIN[12]    0.595200    0.641118   -0.045918 (VIOLATED)
+    place26916/A                            2.507400    2.596791   -0.089391 (VIOLATED)
+    staging.plaintext_q[82]$_DFFE_PN0P_/Q  300.000000  398.235535  -98.235519 (VIOLATED)
+
+The capacitance misses at the ``staging.address_index_q`` flops are gone.
+The net of ``staging.plaintext_q[82]`` is a new miss: its loads include
+two antenna diodes (``ANTENNA_425``, ``ANTENNA_426``); its cause was not
+analysed.
