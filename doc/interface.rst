@@ -128,6 +128,13 @@ the order in which their headers arrived. A beat, once offered, holds its
 ``fw_ready``. With ``fw_ready`` held at 1, a segment's beats follow on
 consecutive cycles.
 
+Outside test mode, ``fw_addr``, ``fw_data`` and ``fw_last`` are 0 in every
+cycle in which ``fw_valid`` is 0. They carry a beat only while it is offered,
+and only a beat of a verified segment, so decrypted data and frame addresses
+of a segment that has not yet verified, or has failed, never reach the pins.
+This holds in the cycles after a rollback, a tag failure and ``core_rst_n``
+too.
+
 Zeroize
 -------
 
