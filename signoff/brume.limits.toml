@@ -111,3 +111,9 @@ min = 15.84
 [[goal]]
 figure = "bench_verdict_cycles"
 max = 22
+
+# Outline, fixed at base RTL freeze: 2,177.28 x 1,451.52 um, a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 3160300
+max = 3160430
