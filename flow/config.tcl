@@ -57,6 +57,10 @@ set final_area_growth 1.08
 set place_density 0.60
 # Percent of each bank channel that the global placer may fill
 set channel_density 60
+# Reach in um within which SRAM pins of one net share a pin-field buffer, and beyond which a driver needs one
+set field_reach 60
+# Sites kept free on each side of a pin-field buffer, so that it can be sized in place
+set field_padding 4
 
 # Scan
 set scan_chains_core 13

@@ -993,8 +993,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -placement
 
 # Repair setup in operation
-# The SDC still holds the test pins here, so that no scan or test path is repaired for setup.
-repair_timing -setup -verbose
+# The SDC still holds the test pins here, so that no scan or test path is repaired for setup. Buffer removal is off
+# so that the pin-field buffers of the placement stay.
+repair_timing -setup -skip_buffer_removal -verbose
 
 # Buffer long clock gate enables
 # A gate is clocked about 1.5 ns ahead of its registers, and the tree builder moves it among them, so its enable net

@@ -138,7 +138,12 @@ foreach net [$block getNets] {
     }
   }
 }
-set_dont_touch [get_nets $kept_nets]
+# Find the nets by their exact names, since names with bus brackets match no pattern of get_nets (STA-0361)
+set kept_sta_nets [lmap name $kept_nets {sta::find_net $name}]
+if {"NULL" in $kept_sta_nets} {
+  utl::error FLW 103 "[llength [lsearch -all $kept_sta_nets NULL]] kept nets are not found by name"
+}
+set_dont_touch $kept_sta_nets
 note $summary "kept [llength $kept_nets] nets across [llength $sram_rows] SRAM rows and their [dict size $kept_cells] cells as routed"
 
 # Repair on the extraction
@@ -155,7 +160,7 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 read_constraints func
-unset_dont_touch [get_nets $kept_nets]
+unset_dont_touch $kept_sta_nets
 
 # Take back the resizes on the kept nets
 set restored 0

@@ -63,6 +63,33 @@ for {set i 1} {$i < [llength $rows]} {incr i} {
   puts "flow: partial blockage at $channel_density% over the channel from y $below to $above um"
 }
 
+# Hold the placer to a lower density between the frame-address rows
+# The two rows of frame-address SRAMs face each other with their pin fields across a gap of 40 um. On the layout of
+# commit 0eb5252 the gap's sites were 98% taken after the ECOs, and the two wire buffers that drive A_DIN[12] and
+# A_DIN[13] of slots 1 and 3 sat 420 um west of their pins with 1,097 and 1,141 um of route, over the slew limit,
+# with no room left to size them. The gap gets the channels' density, so that the pin-field buffers placed below
+# and later sizing find sites there.
+set address_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {staging.slot*.frame_address.memory} [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend address_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+if {[llength $address_boxes] != 4} {
+  utl::error FLW 91 "found [llength $address_boxes] frame-address SRAMs, not 4"
+}
+set address_x0 [tcl::mathfunc::min {*}[lmap box $address_boxes {lindex $box 0}]]
+set address_x1 [tcl::mathfunc::max {*}[lmap box $address_boxes {lindex $box 2}]]
+set address_gap_y0 [tcl::mathfunc::min {*}[lmap box $address_boxes {lindex $box 3}]]
+set address_gap_y1 [tcl::mathfunc::max {*}[lmap box $address_boxes {lindex $box 1}]]
+if {$address_gap_y1 - $address_gap_y0 < 20} {
+  utl::error FLW 92 "the frame-address rows are $address_gap_y0 to $address_gap_y1 um apart, not a gap"
+}
+create_blockage -region [list $address_x0 $address_gap_y0 $address_x1 $address_gap_y1] -max_density $channel_density
+lappend channel_blockages [lindex [[ord::get_db_block] getBlockages] end]
+puts "flow: partial blockage at $channel_density% over the frame-address gap from y $address_gap_y0 to $address_gap_y1 um"
+
 # Place globally
 puts "flow: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
@@ -83,6 +110,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "flow: global placement put %.1f%% of the bank's north-west corner under cells" \
   [expr {100 * $corner_area / (($corner_x1 - $corner_x0) * ($corner_y1 - $corner_y0))}]]
+
+# Drive each SRAM pin field from a buffer of its own
+# A net that runs from a far driver to SRAM pins is routed along a channel or around a row, among the pin fields'
+# own wires, and comes out several times its estimated length: on commit 0eb5252 the nets at A_DIN[12] and
+# A_DIN[13] of the frame-address SRAMs, and the net of staging.plaintext_q[82] across the slot 3 high row, missed
+# slew or capacitance at sign-off, where no later stage could buffer or size them. So the SRAM pins of each net are
+# grouped by pin field (pins within field_reach um of the group's first pin), and each group farther than
+# field_reach from its driver gets a buffer just outside the macro edge at the group's centre. The far wire then
+# ends at one buffer input, which the later repairs can see, buffer and size, and the short net into the pins stays
+# beside them.
+buffer_pin_fields $field_reach
+pad_pin_fields
 
 # Stitch scan chains by location
 source flow/stitch.tcl

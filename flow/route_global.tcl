@@ -77,7 +77,8 @@ if {$overflow == 0} {
   set design_route_log [utl::teeStringEnd]
 
   estimate_parasitics -global_routing
-  repair_timing -setup -verbose
+  # Buffer removal is off so that the pin-field buffers of the placement stay.
+  repair_timing -setup -skip_buffer_removal -verbose
 
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
@@ -127,7 +128,7 @@ if {$overflow == 0} {
   note $summary "overflow after repair, full route: $overflow"
   estimate_parasitics -global_routing
   repair_design -slew_margin $design_margin -cap_margin $design_margin
-  repair_timing -setup -verbose
+  repair_timing -setup -skip_buffer_removal -verbose
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -verbose

@@ -87,6 +87,127 @@ proc load_stage {stage {corners slow} {mode func}} {
   read_timing $corners
   read_constraints $mode
   set_parasitics_and_layers
+  pad_pin_fields
+}
+
+# Keep free sites beside each pin-field buffer
+# Padding is not saved in the database, so every stage sets it again after loading.
+proc pad_pin_fields {} {
+  global field_padding
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match field_buffer* [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  if {[llength $buffers]} {
+    set_placement_padding -instances [get_cells $buffers] -left $field_padding -right $field_padding
+  }
+  puts "flow: padded [llength $buffers] pin-field buffers by $field_padding sites on each side"
+}
+
+# Buffer the SRAM pin fields of nets from far drivers
+proc buffer_pin_fields {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set standoff [expr {round(3.0 * $dbu)}]
+
+  # Collect each net's SRAM input pins with the place just outside the macro edge
+  set fields [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set x [$pin xCenter]
+      set y [$pin yCenter]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $standoff}]
+      } else {
+        set y [expr {[$box yMax] + $standoff}]
+      }
+      dict lappend fields [$net getName] [list $iterm $x $y]
+    }
+  }
+
+  set inserted 0
+  set skipped_ties 0
+  set lengths {}
+  dict for {name pins} $fields {
+    set net [$block findNet $name]
+
+    # Find the driver
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]]
+        set master [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]]
+        set master port
+      }
+    }
+    if {$driver eq ""} continue
+    if {[string match sg13g2_tie* $master]} {
+      incr skipped_ties
+      continue
+    }
+    lassign $driver driver_x driver_y
+
+    # Group the pins by field
+    set groups {}
+    foreach pin [lsort -integer -index 1 $pins] {
+      lassign $pin iterm x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] first_iterm first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu} {
+          lset groups $i [concat [lindex $groups $i] [list $pin]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $pin]
+      }
+    }
+
+    # Buffer each far group at its centre
+    foreach group $groups {
+      set center_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]]] / [llength $group])}]
+      set center_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]]] / [llength $group])}]
+      set distance [expr {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($dbu)}]
+      if {$distance <= $reach} continue
+      set loads {}
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set place [list [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+      if {[llength $loads] > 1} {
+        insert_buffer -net [sta::find_net $name] -load_pins $loads -buffer_cell sg13g2_buf_2 -location $place \
+          -buffer_name field_buffer -net_name field_net
+      } else {
+        insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 -location $place -buffer_name field_buffer \
+          -net_name field_net
+      }
+      lappend lengths $distance
+      incr inserted
+    }
+  }
+  if {!$inserted} {
+    utl::error FLW 93 "no SRAM pin field was far from its driver"
+  }
+  set lengths [lsort -real -decreasing $lengths]
+  puts [format "flow: buffered %d SRAM pin fields of %d nets (%d tied nets left), driver distance %.0f um at most, %.0f um median" \
+    $inserted [dict size $fields] $skipped_ties [lindex $lengths 0] [lindex $lengths [expr {[llength $lengths] / 2}]]]
 }
 
 # Write a stage's database
