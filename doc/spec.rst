@@ -62,6 +62,15 @@ same order. A slot moves through the states free, filling, complete (tag
 received and every plaintext block written), verified, sending, and back to
 free.
 
+The frame writer starts to read a slot once it is complete, through a buffer
+of three beats in front of its output register. The output register takes
+only beats of verified slots and holds 0 otherwise, so decrypted data and
+frame addresses reach ``fw_data`` and ``fw_addr`` only once their slot has
+verified. Until then at most three beats of the slot are read, which is what
+the buffer holds. A beat taken is replaced by the next verified beat or by 0.
+Both choices are made from registers, so the late ``fw_ready`` input reaches
+the output register only through its clock gate enable.
+
 Throughput and verdict budgets
 ------------------------------
 
@@ -216,9 +225,25 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain. ``hresetn`` is released
-synchronously to ``hclk`` by the AHB system, so it resets the ``hclk`` logic
-directly and is synchronized only where it enters the core domain.
+through a two-flop synchronizer in each domain that they reset. ``hresetn`` is
+released synchronously to ``hclk`` by the AHB system, so it resets the
+``hclk`` logic directly and is synchronized only where it enters the core
+domain.
+
+==============  ============  =====================================================
+Reset           Clock         Registers released by the synchronizer
+==============  ============  =====================================================
+``core_rst_n``  ``core_clk``  Every ``core_clk`` register outside the control
+                              crossing
+``core_rst_n``  ``cfg_clk``   The ``cfg_ready`` register, which ``cfg_rst_n``
+                              also holds
+``cfg_rst_n``   ``cfg_clk``   The port pin registers, and the port side's
+                              synchronizers and reset handshake
+``hresetn``     ``core_clk``  The core half of the control crossing
+==============  ============  =====================================================
+
+Every register is therefore released on an edge of its own clock. In test
+mode each synchronizer passes its reset port straight to its registers.
 
 Each side of the configuration port learns of the other side's reset through
 a synchronizer. The core side then stops popping and aborts the segment in

@@ -179,6 +179,7 @@ module brume #(
   // Configuration port and segment parser
   brume_input input_unit (
     .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
     .rst_n          (rst_n),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),

@@ -46,7 +46,10 @@ module brume_frame_writer (
     logic [8:0]   read_final_q;
     logic [2:0]   credit_q;
     logic         take_q;
+    logic         read_released_q;
 
+    logic         credit_free;
+    logic         read_allowed;
     logic         issue;
     logic         issue_final;
     logic         start;
@@ -80,29 +83,24 @@ module brume_frame_writer (
     logic [1:0]   tail_q;
     logic [1:0]   count_q;
 
-    logic         out_full_q;
     logic         fw_valid_q;
     logic [127:0] out_data_q;
     logic [31:0]  out_address_q;
     logic [1:0]   out_slot_q;
-    logic         out_first_q;
     logic         out_final_q;
     logic         out_last_q;
 
     logic         take;
     logic         offered;
     logic         out_from_buffer;
-    logic         out_source;
+    logic [1:0]   source_slot;
+    logic         source_first;
+    logic         source_ready;
     logic         out_load_idle;
-    logic         out_load_taken;
-    logic         out_load;
     logic         out_free;
     logic         pop;
     logic         bypass;
     logic         push;
-    logic         out_full_next;
-    logic [1:0]   out_slot_next;
-    logic         out_first_next;
     logic         fw_valid_next;
     logic         offer_new;
 
@@ -113,7 +111,13 @@ module brume_frame_writer (
     logic         frame_taken_q;
 
     // Count free buffer places, returning a credit the cycle after a take
-    assign issue = reading_q & ((credit_q != 3'd0) | take_q) & ~discard;
+    assign credit_free = (credit_q != 3'd0) | take_q;
+
+    // Read no more beats of an unverified slot than the buffer holds
+    // The output register takes only beats of verified slots, so those beats
+    // cannot leave the buffer before the verdict.
+    assign read_allowed = read_released_q | (read_index_q < 9'(BUFFER_DEPTH));
+    assign issue = reading_q & credit_free & read_allowed & ~discard;
     assign issue_final = issue & (read_index_q == read_final_q);
 
     // Start reading the next slot in order
@@ -131,9 +135,13 @@ module brume_frame_writer (
             read_final_q <= '0;
             credit_q <= 3'(BUFFER_DEPTH + 1);
             take_q <= 1'b0;
+            read_released_q <= 1'b0;
         end else begin
             take_q <= take;
             credit_q <= credit_q + {2'b00, take_q} - {2'b00, issue};
+
+            // Follow the verdict of the slot being read
+            read_released_q <= slot_released[start ? send_pointer_q : read_slot_q];
 
             if (discard) begin
                 reading_q <= 1'b0;
@@ -197,8 +205,8 @@ module brume_frame_writer (
     assign incoming = capture_valid_q & ~discard;
     assign incoming_address = capture_frame_q ? read_address : address_latch_q;
 
-    // Gate the beat buffer while it is empty
-    assign buffer_enable = capture_valid_q | out_full_q | secret_clear;
+    // Gate the beat buffer while no beat arrives
+    assign buffer_enable = capture_valid_q | secret_clear;
 
     brume_clock_gate buffer_gate (
         .clk         (clk),
@@ -222,17 +230,19 @@ module brume_frame_writer (
     // scan lock takes nothing.
     assign take = offered & fw_ready;
 
-    // Split the output load around fw_ready
-    // The source and both load terms come from registers, so the late
-    // fw_ready input passes a single gate before the load enables.
+    // Find the next beat at the buffer head, else in the capture register
     assign out_from_buffer = count_q != 2'd0;
-    assign out_source = ~discard & (out_from_buffer | incoming);
-    assign out_load_idle = out_source & ~out_full_q;
-    assign out_load_taken = out_source & offered;
-    assign out_load = out_load_idle | (out_load_taken & fw_ready);
-    assign out_free = ~out_full_q | take;
-    assign pop = out_free & (count_q != 2'd0);
-    assign bypass = out_free & (count_q == 2'd0) & incoming;
+    assign source_slot = out_from_buffer ? buffer_slot_q[head_q] : capture_slot_q;
+    assign source_first = out_from_buffer ? buffer_first_q[head_q] : capture_first_q;
+
+    // Pass on only a beat of a verified slot
+    // Beats of a slot that waits for its verdict stay in the buffer, so no
+    // unverified plaintext or frame address reaches the output register.
+    assign source_ready = (out_from_buffer | incoming) & slot_released[source_slot] & ~discard & ~test_mode & ~scan_lock;
+
+    assign out_free = ~fw_valid_q | take;
+    assign pop = out_free & out_from_buffer & source_ready;
+    assign bypass = out_free & ~out_from_buffer & source_ready;
     assign push = incoming & ~bypass;
 
     // Write each incoming beat at the tail, kept only when pushed
@@ -281,64 +291,39 @@ module brume_frame_writer (
     // alone for a beat taken and for one kept, and the take selects between
     // the two choices in front of the registers.
     for (genvar taken_choice = 0; taken_choice < 2; taken_choice++) begin : choice
-        logic       taken;
-        logic       held;
-        logic       free;
-        logic       from_buffer;
-        logic       full;
-        logic [1:0] slot;
-        logic       first;
-        logic       valid;
+        logic taken;
+        logic held;
+        logic load;
+        logic valid;
 
         assign taken = taken_choice != 0;
         assign held = fw_valid_q & ~taken;
-        assign free = ~out_full_q | taken;
-        assign from_buffer = free & (count_q != 2'd0);
+        assign load = ~held & source_ready;
 
-        always_comb begin
-            if (discard) begin
-                full = held;
-                slot = out_slot_q;
-                first = out_first_q;
-            end else if (from_buffer) begin
-                full = 1'b1;
-                slot = buffer_slot_q[head_q];
-                first = buffer_first_q[head_q];
-            end else if (free) begin
-                full = incoming;
-                slot = capture_slot_q;
-                first = capture_first_q;
-            end else begin
-                full = 1'b1;
-                slot = out_slot_q;
-                first = out_first_q;
-            end
-        end
-
-        // Offer a beat only from a verified slot, and hold it until taken
-        assign valid = held | (full & slot_released[slot] & ~test_mode & ~scan_lock);
+        // Hold an offered beat until taken
+        assign valid = held | load;
     end
 
-    assign out_full_next = take ? choice[1].full : choice[0].full;
-    assign out_slot_next = take ? choice[1].slot : choice[0].slot;
-    assign out_first_next = take ? choice[1].first : choice[0].first;
     assign fw_valid_next = take ? choice[1].valid : choice[0].valid;
-    assign offer_new = take ? choice[1].valid & ~choice[1].held : choice[0].valid & ~choice[0].held;
+    assign offer_new = take ? choice[1].load : choice[0].load;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_full_q <= 1'b0;
             fw_valid_q <= 1'b0;
         end else begin
-            out_full_q <= out_full_next;
             fw_valid_q <= fw_valid_next;
         end
     end
 
-    // Gate the output register on its load
-    // The load depends on fw_ready, which arrives late at the pin. As a clock
-    // gate enable it reaches one cell instead of the 160 output flops.
-    assign output_enable = out_load | secret_clear;
+    // Gate the output register on a take and on a waiting beat
+    // A take loads the next verified beat or clears the register, so the
+    // enable needs no beat term after fw_ready. fw_ready arrives late at the
+    // pin, and as a clock gate enable it reaches one cell instead of the 164
+    // output flops. An idle register is also clocked while an unverified beat
+    // waits, and then loads 0, which keeps the verdict off the enable. The
+    // scan lock clears whatever the chains left.
+    assign out_load_idle = (~fw_valid_q & (out_from_buffer | capture_valid_q)) | scan_lock;
+    assign output_enable = out_load_idle | take;
 
     brume_clock_gate output_gate (
         .clk         (clk),
@@ -352,18 +337,23 @@ module brume_frame_writer (
             out_data_q <= '0;
             out_address_q <= '0;
             out_slot_q <= '0;
-            out_first_q <= 1'b0;
             out_final_q <= 1'b0;
             out_last_q <= 1'b0;
-        end else if (secret_clear) begin
-            out_data_q <= '0;
-        end else begin
+        end else if (source_ready) begin
             out_data_q <= out_from_buffer ? buffer_data_q[head_q] : read_data;
             out_address_q <= out_from_buffer ? buffer_address_q[head_q] : incoming_address;
-            out_slot_q <= out_from_buffer ? buffer_slot_q[head_q] : capture_slot_q;
-            out_first_q <= out_from_buffer ? buffer_first_q[head_q] : capture_first_q;
+            out_slot_q <= source_slot;
             out_final_q <= out_from_buffer ? buffer_final_q[head_q] : capture_final_q;
             out_last_q <= out_from_buffer ? buffer_last_q[head_q] : capture_last_q;
+        end else begin
+            // Clear without a verified beat
+            // Test mode opens the gate, so the first edge in test mode also
+            // clears the register for the secret clear.
+            out_data_q <= '0;
+            out_address_q <= '0;
+            out_slot_q <= '0;
+            out_final_q <= 1'b0;
+            out_last_q <= 1'b0;
         end
     end
 
@@ -376,8 +366,8 @@ module brume_frame_writer (
             send_done_slot_q <= '0;
             frame_taken_q <= 1'b0;
         end else begin
-            send_start_q <= offer_new & out_first_next;
-            send_start_slot_q <= out_slot_next;
+            send_start_q <= offer_new & source_first;
+            send_start_slot_q <= source_slot;
             send_done_q <= take & out_final_q;
             send_done_slot_q <= out_slot_q;
             frame_taken_q <= take & out_last_q;

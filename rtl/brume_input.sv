@@ -2,6 +2,7 @@
 
 module brume_input (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         rst_n,
   input  logic         cfg_clk,
   input  logic         cfg_rst_n,
@@ -54,6 +55,7 @@ module brume_input (
   localparam int DEPTH_LOG2    = 4;
 
   logic                cfg_reset_n;
+  logic                cfg_core_reset_n;
   logic                ready_reset_n;
   logic                pin_valid_q;
   logic [31:0]         pin_data_q;
@@ -87,6 +89,14 @@ module brume_input (
     .rst_n_out(cfg_reset_n)
   );
 
+  // Synchronize the core reset for the port side
+  brume_reset_sync core_reset_synchronizer (
+    .clk      (cfg_clk),
+    .rst_n_in (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(cfg_core_reset_n)
+  );
+
   // Take the scan lock into the port domain
   // The stages stay off the scan chains, so that shifting cannot clear them.
   // test_mode sets both stages at once, so the port is closed from scan
@@ -110,10 +120,11 @@ module brume_input (
 
   // Register the port pins
   // cfg_ready also clears at once with the core reset, so that no word is
-  // taken while the core is in reset. Both resets release with the register
-  // already at 0. Only cfg_clk registers and test_mode drive cfg_ready, so
-  // the port's output delay holds on every path to it.
-  assign ready_reset_n = cfg_reset_n && rst_n;
+  // taken while the core is in reset. The core reset reaches it through its
+  // own synchronizer on cfg_clk, so both resets release on a cfg_clk edge.
+  // Only cfg_clk registers and test_mode drive cfg_ready, so the port's
+  // output delay holds on every path to it.
+  assign ready_reset_n = cfg_reset_n && cfg_core_reset_n;
   assign cfg_ready     = cfg_ready_q && !test_mode && !lock_stage2_noscan;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin

@@ -64,9 +64,9 @@ reason = "The snapshot load toggle crosses into hclk and its acknowledge crosses
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["core_reset.stage1_q", "core_reset.stage2_q"]
+to = ["core_reset.stage1_q", "core_reset.stage2_q", "input_unit.core_reset_synchronizer.stage1_q", "input_unit.core_reset_synchronizer.stage2_q"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through the two-flop reset synchronizer on core_clk."
+reason = "core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets: on core_clk for the core, and on cfg_clk for cfg_ready_q, which closes the port while the core is in reset."
 
 [[crossing]]
 scheme = "reset"
@@ -95,14 +95,7 @@ from = ["input_unit.fifo.memory_q"]
 modes = ["func"]
 reason = "A FIFO word is written before the write pointer moves past it, and the core reads it only at read pointers behind the synchronized write pointer. The word is not overwritten until its release crosses back through the release pointer synchronizer."
 
-# Known weaknesses
-[[crossing]]
-scheme = "other"
-from = ["core_reset.stage2_q"]
-to = ["input_unit.cfg_ready_q"]
-modes = ["func"]
-reason = "Weakness: the synchronized core reset also clears cfg_ready_q on cfg_clk, so its release is asynchronous to that register's clock. The release is benign only because cfg_ready_q's input is already 0 by then, which holds while core_rst_n meets its minimum length. The reset should reach cfg_clk through the port side's own synchronizer."
-
+# Scan lock
 [[crossing]]
 scheme = "synchroniser"
 from = ["test_control.scan_lock_noscan"]

@@ -58,6 +58,7 @@ module input_tb;
 
   brume_input dut (
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .rst_n         (rst_n),
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_rst_n),
