@@ -157,3 +157,64 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        only after both sides acknowledge.
      - ``resetsweep`` sweeps the reset instant in half-cycle steps around
        a segment's last tag word.
+
+Review of the landed base
+-------------------------
+
+The base was reviewed again after its first full sign-off. These findings
+changed the RTL after the freeze or the project's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The frame writer loads a segment's first beat into its output
+       register before the verdict, so decrypted, unauthenticated data and
+       its frame address sit on ``fw_data`` and ``fw_addr`` with
+       ``fw_valid`` low, after a tag failure too. One fault on ``fw_valid``
+       then writes unauthenticated frames.
+     - serious
+     - The output register takes only beats of verified slots and holds 0
+       otherwise, and at most three beats of a slot are read ahead of its
+       verdict (commit 50a69d5). The interface requires the three outputs
+       to be 0 whenever ``fw_valid`` is 0 outside test mode.
+     - Every bench run checks at every ``core_clk`` edge that ``fw_addr``,
+       ``fw_data`` and ``fw_last`` are 0 while ``fw_valid`` is 0,
+       ``tagfail``, ``badheader``, ``ahb`` (with its rollback writes) and
+       the reset runs included. On the RTL
+       before commit 50a69d5 all twelve runs failed this check (19,399
+       cycles in ``workload``).
+   * - ``cfg_ready_q`` on ``cfg_clk`` is reset by the core reset
+       synchronized to ``core_clk``, so its release is asynchronous to its
+       own clock.
+     - moderate
+     - The core reset reaches the port side through a synchronizer of its
+       own on ``cfg_clk``, bypassed in test mode (commit 50a69d5).
+     - ``resetsweep`` and ``resetalone`` pass on the changed RTL, and the
+       input unit's own bench sweeps the core reset across a segment's last
+       tag word (48 points). The crossings check has not yet run on a
+       netlist of this RTL.
+   * - The region density bound of 65% was set before the outline was sized
+       from the 54% starting utilization, and the final revision's estimate
+       is 65% to 80%.
+     - moderate
+     - The bound is to be restated from the final revision's global route
+       in this outline with zero overflow and timing nearly met.
+     - Open: no run of the final revision has been made, so the bound is
+       not yet restated and the floorplan check's region density stays
+       pending.
+   * - The README reads as a run-by-run history.
+     - minor
+     - The README gives the design, one picture, the targets with the run
+       and commit of each figure, what is closed and open, and how to
+       build. The history is in runs/history.rst.
+     - Read on the README of commit d1bd9ea.
+   * - The layout picture shows only fill.
+     - minor
+     - The picture leaves out fill and colours the standard cells by unit.
+     - runs/base_units.png, drawn by flow/picture.py from the routed layout
+       of commit 0eb5252.
