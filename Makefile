@@ -27,14 +27,14 @@ reset-x:
 	tests/xprop/run.sh
 
 # Run the short test suite of CI
-test: model-test reset-x mutants scan-pulse flow-place early check-floorplan
+test: model-test reset-x mutants scan-pulse pin-watch flow-place early check-floorplan
 
 # Build the layout and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after
 # another beside the sign-off run, and their log is printed after it. The clock check runs after sign-off, on its
 # extraction: beside it, it could only estimate from the global route, which on commit c850072 read 0.407 ns of
 # skew at slow where the extraction gave 1.013 ns.
-SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-topmetal2 scan-shift scan-pulse
+SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-topmetal2 scan-shift scan-pulse pin-watch pin-watch-netlist
 SIGNOFF_OWN_LOG = $(FLOW_BUILD)/logs/own_checks.log
 SIGNOFF_SPEF = build/signoff/brume/parasitics
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the record check compares.
@@ -107,7 +107,7 @@ $(POWER_TOML): $(POWER_ODB) scripts/power_sources.tcl
 # Run the scan shift simulation on a netlist with stitched chains
 NETLIST ?= $(FLOW_BUILD)/final.v
 
-.PHONY: scan-shift scan-pulse
+.PHONY: scan-shift scan-pulse pin-watch pin-watch-netlist
 
 scan-shift:
 	tests/scan/run.sh $(NETLIST)
@@ -115,3 +115,11 @@ scan-shift:
 # Run the bench's one-edge test mode check, which the sign-off bench leaves out
 scan-pulse:
 	tests/scanpulse/run.sh
+
+# Watch the SRAM pins and reset synchronizers in test mode, on the RTL or on NETLIST
+# The sign-off bench may not reach inside the design, so these watchers run here.
+pin-watch:
+	tests/pinwatch/run.sh
+
+pin-watch-netlist:
+	tests/pinwatch/run.sh $(NETLIST)

@@ -141,14 +141,16 @@ Weaknesses
   count there, and the full draw falls back to 22 of 30.
 - The bypass of the reset synchronizers in test mode (mutant 22) and the
   blocked SRAM access in test mode (mutant 17) are stated by the interface,
-  but the RTL bench cannot see them.
+  but the RTL bench cannot see them at its ports. The pin watchers of a later
+  bench see both on RTL (see `Test-mode pin watchers`_).
 - Mutant 98 shows that the frame writer's output pins after a rollback
   depend on the rollback's cycle. The design already shows a segment's
   first beat on ``fw_data`` and ``fw_addr`` before its verdict, while
   ``fw_valid`` is 0. In the probe logs of the ``tagfail`` run on this RTL, a
   new beat appeared on ``fw_data`` 8 cycles before ``zeroize_req`` rose for
-  ``cipherfail`` and for ``aadfail``. The interface allows both, and no check
-  covers them.
+  ``cipherfail`` and for ``aadfail``. The interface allowed both at the time.
+  It now forbids them, and the bench checks it (see `Idle frame-write
+  pins`_).
 
 Earlier runs
 ------------
@@ -326,3 +328,213 @@ its random state until the next ``core_rst_n``. A flip-flop with an
 asynchronous reset is reset by level, so this is taken to be an effect of
 the simulator's edge-triggered reset. The gate-level check passes from its
 own three random starts, and the two seeds were not run on the netlists.
+
+Idle frame-write pins
+---------------------
+
+The Frame-write bus section of the interface now requires ``fw_addr``,
+``fw_data`` and ``fw_last`` to be 0, outside test mode, in every cycle in
+which ``fw_valid`` is 0. A monitor in every run samples the three pins at
+each rising ``core_clk`` edge with ``test_mode`` at 0 and ``fw_valid`` at 0,
+prints the first four violations with their cycle and values, and ends the
+run with the number of cycles checked and of violations. Any violation
+fails the run.
+
+On the RTL of commit c5e8816, with a clean working tree, all twelve main
+runs failed it, because the frame writer showed beats on the pins while
+``fw_valid`` was 0, starting with a segment's first beat before its verdict.
+The first violations of two runs were these::
+
+    [39141.1 ns] workload: ERROR core cycle 4698, fw_valid 0: fw_addr a6cecc1b fw_data 2b28fef02b9c014ea5ac06d864c2f2e3 fw_last 0 (core_rst_n 1 zeroize_req 0)
+    [5275.8 ns] tagfail: ERROR core cycle 634, fw_valid 0: fw_addr eaff1a09 fw_data 42a00403ce80c4b0a4042bb3d4341aad fw_last 0 (core_rst_n 1 zeroize_req 0)
+
+The ``workload`` run counted 19,399 such cycles out of 24,089, and
+``tagfail`` 5,059 out of 7,574. The bench, built by hand against the
+synthesized and final netlists of a sign-off of that RTL, failed the
+``scan`` run the same way (24,469 cycles). With the changed frame writer,
+still uncommitted in the working tree on top of commit df1b3dd, every run
+passed with no violation. So did the RTL of commit 50a69d5, where that
+change landed, ``framecount`` included (2,024,324 cycles checked).
+
+Entering test mode while beats are sent made the bench's own check of
+consecutive beats fire, since ``fw_valid`` is 0 in test mode and under the
+scan lock. That check now leaves those cycles out.
+
+Test-mode pin watchers
+----------------------
+
+Mutants 17 and 22 change two rules of the Test section that no port of the
+RTL shows: while ``test_mode`` is 1 the SRAMs are not read, and the
+asynchronous resets come straight from their ports. The bench now binds a
+watcher to every SRAM macro, which flags a rising ``A_CLK`` with ``A_MEN``
+and ``A_REN`` both at 1 in test mode, and to every ``brume_reset_sync``,
+which flags an output that differs from its reset port in test mode. The
+``scan`` run also pulses ``hresetn`` in test mode, and ends with a sweep
+that places segment 3 of ``mixed`` (four frames) in each slot and enters
+test mode in each core cycle from 0 to 27 after its last tag word. A frame
+address is read only with the first beat of each frame, so an entry meets
+such a read only in some cycles.
+
+With the watchers in the main bench, the design check failed::
+
+    fail bench/inside: 3 places where the bench reaches inside the design: tb/brume_tb.sv:2806 bind RM_IHPSG13_1P_256x32_c2_bm_bist, tb/brume_tb.sv:2807 bind RM_IHPSG13_1P_512x64_c2_bm_bist, tb/brume_tb.sv:2808 bind brume_reset_sync
+
+They are therefore built only with ``BRUME_TB_PINS`` defined. A first
+trial ran ``+test=scan`` with that define as a second ``[[extra_bench]]`` in
+``signoff/brume.toml``, and the design check passed it, so the figures
+below with the pin watchers come from that configuration. The sign-off's
+bench rules say that a bench does not reach inside the design, extra
+benches included, so the watchers were taken out of the sign-off
+configuration again and run as a check of the project's own:
+``make pin-watch`` builds the bench with the define on the RTL and runs
+``+test=scan``, and ``make pin-watch-netlist`` does the same on
+``NETLIST``. Each fails unless the log counts 12 watched SRAM macros with no
+read in test mode and, on the RTL, the reset synchronizers watched with no
+difference. CI runs the RTL one, and ``make signoff`` runs both. On the RTL
+of commit 50a69d5 ``make pin-watch`` passed (12 macros, 4 synchronizers,
+35 s). With ``A_MEN`` of the 256x32 wrapper no longer gated by
+``test_mode``, in a copy of the checkout, it failed::
+
+    scan: ERROR 24 SRAM reads in test mode
+    pinwatch: FAIL the bench reported BENCH FAIL
+
+On RTL copies changed by hand, the watchers failed ``scan`` for each of
+these: slot 2's frame address SRAM with its ``test_mode`` input tied to 0 (4
+reads in test mode), slot 1's low data SRAM likewise, and each of the four
+synchronizers (port reset, core reset, ``hresetn`` for the core half, and the
+new core reset on ``cfg_clk``) with its ``test_mode`` tied to 0. Two of the
+lines::
+
+    scan: ERROR brume_tb.dut.staging.slot[2].frame_address.memory.memory_watch: SRAM read at 597944.866 ns with test_mode at 1
+    scan: ERROR brume_tb.dut.input_unit.cfg_reset_synchronizer.reset_watch: reset 0 with its port at 1 at 29974.135 ns in test mode
+
+The mutant check caught mutant 17 in the extra bench, and its command file,
+run again, ends with ``scan: ERROR 4 SRAM reads in test mode`` (6 on the
+RTL of commit 50a69d5). It cannot catch mutant 22. Its netlist is flattened by Yosys and keeps the macros as
+instances but no synchronizer, so the reset watcher binds to nothing and
+the run says ``no reset synchronizer instance in this design, so the
+test-mode reset bypass is not checked``.
+
+The gate-level check runs only the main bench, so neither watcher runs on
+the netlists in the sign-off. Built by hand with the define, with the
+gate-level check's options, against the synthesized and final netlists of
+the sign-off of the RTL of commit c5e8816, the bench compiled, watched 12
+macros with no read in test mode, and found no synchronizer. On those
+netlists the ``scan`` run failed only the idle-pin check, as that RTL
+predates the frame writer change.
+
+FRAME_COUNT carry run
+---------------------
+
+``framecount`` stays an extra bench. The main bench holds at most twelve
+runs and already has twelve, and the time does not leave enough room.
+Measured on this machine while other jobs ran (load average 2 to 14 on 15
+cores), the runs took these times:
+
+==============================  ========================================
+Run                             Time
+==============================  ========================================
+Twelve main runs, by hand       8.3 s, and 10.8 s on commit 50a69d5
+Twelve main runs, sign-off      6.8 to 9.1 s (``rtl_simulation_s``)
+``framecount``, by hand         29.7 s, 30.5 s, and 39.5 s on 50a69d5
+``framecount``, mutant check    19.7 to 26.4 s (no mutant)
+Together                        27 to 50 s, against 40 s
+==============================  ========================================
+
+The times by hand are each run's wall time, with four runs at once.
+A release therefore counts only the main bench, without mutants 5 and 17.
+
+Mutant check
+------------
+
+The figures come from this command, with the mutant draw of the sign-off's
+default seed::
+
+    signoff run signoff/brume.toml --only lock,design,bench,coverage,mutants -j 4 --out DIR
+
+Before and after were run on the same RTL: commit df1b3dd with an
+uncommitted state of the frame writer change (``rtl/brume_frame_writer.sv``,
+``rtl/brume.sv`` and ``rtl/brume_input.sv``). Before used the bench and
+``signoff/brume.toml`` of commit df1b3dd, in a copy of the checkout. The frame
+writer then changed twice more, and the last column comes from the RTL as it
+landed in commit 50a69d5 (the working tree matched it file for file). The
+draw was the same in all three.
+
+=============================  ================  ================  ================
+Figure                         Before            After             After, 50a69d5
+=============================  ================  ================  ================
+All modules                    24 of 30 (80%)    25 of 30 (83.3%)  25 of 30 (83.3%)
+Main bench alone               23 of 30          23 of 30          23 of 30
+Control logic                  18 of 20 (90%)    18 of 20 (90%)    18 of 20 (90%)
+Equivalent (all modules)       4                 4                 4
+Line and branch coverage       99.85%, 99.86%    99.85%, 99.86%    99.85%, 99.86%
+Twelve main runs               6.1 s             8.1 s             6.8 s
+Mutant check                   817 s             931 s             908 s
+=============================  ================  ================  ================
+
+On commit 50a69d5 the command file of mutant 17, run again, ends with
+``scan: ERROR 6 SRAM reads in test mode``.
+
+The check stays open::
+
+    OPEN  mutants      1 of 2 items passed, 908 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent); see .../mutants/mutants.csv
+            note: all: 76.7% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Main-bench survivors, all modules: 4, 5, 10, 17, 18, 22 and 23. Control:
+94 and 101. Mutants 5 and 17 are caught only by the extra benches.
+
+====  ================================================  ====================================================
+No.   Mutant                                            Effect at the ports
+====  ================================================  ====================================================
+4     ``send_done_q & ~discard`` inverted in the frame  None. A slot's ``started_q`` bit is cleared early,
+      writer's ``started_q``                            and it is read only when the send pointer comes back
+                                                        to the slot, four starts later, after the slot has
+                                                        been sent and freed.
+5     ``FRAME_COUNT`` bit 16 stuck at 0                 Caught by ``framecount`` (extra bench).
+10    ``pin_data_q`` in the input unit not reset        None. It is loaded at every ``cfg_clk`` edge and used
+                                                        only with ``pin_valid_q``, which is reset.
+17    slot 2's frame address SRAM enabled in test mode  Read in test mode, against the Test section. Caught
+                                                        by the pin watchers (extra bench), not visible at
+                                                        the ports.
+18    snapshot bit 86 stuck at 0                        ``VERIFIED_COUNT`` bit 22, after 4,194,304 verified
+                                                        segments (see `Counter upper bits`_).
+22    port reset synchronizer's bypass lost             The port domain leaves reset two ``cfg_clk`` edges
+                                                        late in test mode, against the Test section. Seen by
+                                                        the reset watcher on RTL; the mutant check's
+                                                        flattened netlist has no synchronizer to watch.
+23    ``ghash.last_q`` not reset                        None. It is read only while ``busy_q`` is 1, and the
+                                                        block accept that sets ``busy_q`` writes it.
+94    ``~discard`` stuck at 1 in the frame writer's     None. A beat buffer entry is written in a rollback
+      ``incoming``                                      cycle. The buffer pointers clear in that cycle, the
+                                                        output register takes nothing while ``discard`` is
+                                                        1, and the rollback holds until ``core_rst_n``.
+101   ``~read_slot[1]`` stuck at 1 in the staging       None. It changes the select of the SRAM pair that is
+      data select                                       not being read.
+====  ================================================  ====================================================
+
+For 4, 10, 23, 94 and 101 a scratch copy of the bench that prints every
+change of every output was built against the mutant check's own netlist of
+the first after column and run on the twelve main runs, with the check's
+options, with and without each mutant. The logs were identical in all 60 runs. The same build with mutant
+27 differed in 54 lines of ``scan``, which shows that the mutant switch
+acted.
+
+Weaknesses of this record
+-------------------------
+
+- A release counts only the main bench, which catches 23 of 30. Mutants 5
+  and 17 are caught only by extra benches, and 22 by none.
+- The pin watchers reach inside the design through ``bind``. The design
+  check forbids that in the main bench and did not flag it in the extra
+  bench. They never run on the sign-off's netlists.
+- In the sign-off the reset watcher runs only in coverage's run of the
+  extra bench, on RTL, where nothing is mutated. It was seen to fail only on
+  hand-made RTL copies.
+- An entry into test mode meets a frame address read only in some cycles,
+  so the sweep catches mutant 17 in 4 to 6 of its 28 entries in slot 2, on
+  the RTL states tried.
+- The before-and-after pair comes from an uncommitted state of the RTL. Only
+  the last column and the timing on 50a69d5 come from committed RTL.
+- The gate-level check was not run.

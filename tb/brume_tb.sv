@@ -2,6 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Shared with the watchers bound to the SRAM macros and reset synchronizers
+package brume_tb_pins;
+  bit enabled = 1'b0;
+  bit test_mode = 1'b0;
+  int memories = 0;
+  int memory_reads = 0;
+  int synchronizers = 0;
+  int reset_faults = 0;
+  string events [$];
+endpackage
+
 module brume_tb;
 
   // Specification limits
@@ -240,6 +251,14 @@ module brume_tb;
   int pulse_ready_edges = 0;
   int pulse_taken = 0;
 
+  // Frame-write pins while no beat is offered
+  longint core_cycle = 0;
+  longint idle_cycles = 0;
+  longint idle_faults = 0;
+
+  // Reports of the bound watchers
+  int watch_reports = 0;
+
   // Watchdog
   realtime watchdog_ns = 1.0e6;
   bit watchdog_armed = 1'b0;
@@ -328,6 +347,9 @@ module brume_tb;
       if (finished)
         return;
       note($sformatf("%0d segment boundaries checked for a gap", boundaries_checked));
+      watch_summary();
+      if (finished)
+        return;
       if (error_count == 0) begin
         note("all checks passed");
         $display("BENCH PASS");
@@ -337,6 +359,34 @@ module brume_tb;
       end
       finished = 1'b1;
       $finish;
+    endfunction
+
+    // Report the pin watchers at the end of a run
+    static function automatic void watch_summary();
+      note($sformatf("%0d core cycles checked with fw_valid 0 outside test mode, %0d with fw_addr, fw_data or fw_last not 0",
+                     idle_cycles, idle_faults));
+      if (idle_faults > 0)
+        fail($sformatf("fw_addr, fw_data or fw_last not 0 with fw_valid 0 in %0d core cycles", idle_faults));
+`ifdef BRUME_TB_PINS
+      note($sformatf("%0d SRAM macros watched, %0d reads in test mode", brume_tb_pins::memories,
+                     brume_tb_pins::memory_reads));
+      if (brume_tb_pins::memories != 12)
+        fail($sformatf("%0d SRAM macros watched, the design has 12", brume_tb_pins::memories));
+      if (brume_tb_pins::memory_reads > 0)
+        fail($sformatf("%0d SRAM reads in test mode", brume_tb_pins::memory_reads));
+
+      // Flattened netlists keep no synchronizer instance to bind to
+      if (brume_tb_pins::synchronizers == 0)
+        note("no reset synchronizer instance in this design, so the test-mode reset bypass is not checked");
+      else
+        note($sformatf("%0d reset synchronizer outputs watched, %0d differ from their port in test mode",
+                       brume_tb_pins::synchronizers, brume_tb_pins::reset_faults));
+      if (brume_tb_pins::reset_faults > 0)
+        fail($sformatf("%0d reset synchronizer outputs differ from their port in test mode",
+                       brume_tb_pins::reset_faults));
+`else
+      note("SRAM and reset synchronizer pins are watched only in builds with BRUME_TB_PINS");
+`endif
     endfunction
 
     // Round a time to the 1 ps precision
@@ -923,6 +973,7 @@ module brume_tb;
       clocks_enabled = 1'b1;
       #(2.0 * slow_period() + 2.0 * hclk_period);
       checks_enabled = 1'b1;
+      brume_tb_pins::enabled = 1'b1;
       #(minimum_reset());
       @(posedge hclk);
       hresetn_request = 1'b1;
@@ -2000,6 +2051,61 @@ module brume_tb;
       host_verbose = 1'b1;
     endtask
 
+    // Enter test mode over the reads of a four-frame segment in each slot
+    // A frame address is read only with the first beat of each frame, so a given entry into test mode may
+    // meet no such read. Entries from 0 to 27 core cycles after the last tag word cover the reads around
+    // the verdict and the first frames sent. Slots are allocated from slot 0 after core_rst_n, so shorter
+    // segments ahead place the tested one in the wanted slot.
+    static task automatic sweep_scan_reads();
+      localparam int TESTED = 3;
+      string what;
+      int waited;
+      host_enable = 1'b0;
+      load_case("mixed");
+      host_verbose = 1'b0;
+      note($sformatf("test mode entered 0 to 27 core cycles after the last tag word of segment %0d in each slot",
+                     TESTED));
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int delay = 0; delay < 28; delay++) begin
+          what = $sformatf("test mode %0d cycles after the last tag word in slot %0d", delay, slot);
+
+          // Leave the lock and fill the slots ahead
+          host_enable = 1'b0;
+          pulse_core_reset(minimum_reset());
+          pulse_cfg_reset(minimum_reset());
+          ready_mode = READY_HIGH;
+          if (slot > 0) begin
+            host_send(0, slot - 1);
+            wait_written({what, ", segments ahead"}, 20000);
+          end
+
+          // Send the tested segment and enter test mode after its last word
+          host_send(TESTED, TESTED);
+          waited = 0;
+          while (segment_state[TESTED] == UNSENT && waited < 20000) begin
+            @(posedge core_clk);
+            waited = waited + 1;
+          end
+          if (segment_state[TESTED] == UNSENT)
+            fail($sformatf("%s: the segment was not taken", what));
+          repeat (delay) @(posedge core_clk);
+          test_mode_request = 1'b1;
+          repeat (8) @(posedge core_clk);
+          test_mode_request = 1'b0;
+          repeat (4) @(posedge core_clk);
+        end
+      end
+
+      // Leave the lock and check a working block
+      host_enable = 1'b0;
+      pulse_core_reset(minimum_reset());
+      pulse_cfg_reset(minimum_reset());
+      host_verbose = 1'b1;
+      host_send(0, TESTED);
+      wait_written("after test mode over the reads", 20000);
+      note($sformatf("test mode over the reads: %0d SRAM reads in test mode", brume_tb_pins::memory_reads));
+    endtask
+
     // Scan entry and exit
     static task automatic run_scan();
       realtime saved_core;
@@ -2040,14 +2146,15 @@ module brume_tb;
       scan_toggle = 1'b0;
       repeat (4) @(posedge core_clk);
 
-      // Pulse both port resets in test mode, where they bypass the synchronizers
-      note("cfg_rst_n and core_rst_n pulsed in test mode");
+      // Pulse the three resets in test mode, where they bypass the synchronizers
+      note("cfg_rst_n, core_rst_n and hresetn pulsed in test mode");
       fork
         pulse_core_reset(minimum_reset());
         begin
           #(2.0 * core_period);
           pulse_cfg_reset(minimum_reset());
         end
+        pulse_ahb_reset(4);
       join
       repeat (40) @(posedge core_clk);
       if (fuse_reads != 1)
@@ -2085,6 +2192,7 @@ module brume_tb;
       hold_across_scan_lock(4, 4, 3);
       sweep_scan_entry(10, 22, 1'b0);
       sweep_scan_entry(10, 22, 1'b1);
+      sweep_scan_reads();
     endtask
 
     // Check one cfg_clk edge from test_mode rising to core_rst_n
@@ -2452,6 +2560,34 @@ module brume_tb;
       Bench::fail("fw_valid changed with fw_ready");
   end
 
+  // Check the frame-write pins in every cycle without a beat
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    if (checks_enabled && !test_mode && fw_valid !== 1'b1) begin
+      idle_cycles = idle_cycles + 1;
+      if (fw_addr !== '0 || fw_data !== '0 || fw_last !== 1'b0) begin
+        idle_faults = idle_faults + 1;
+        if (idle_faults <= 4)
+          Bench::fail($sformatf("core cycle %0d, fw_valid 0: fw_addr %08h fw_data %032h fw_last %0b (core_rst_n %0b zeroize_req %0b)",
+                                core_cycle, fw_addr, fw_data, fw_last, core_rst_n, zeroize_req));
+      end
+    end
+  end
+
+  // Pass test mode to the bound watchers and report what they saw
+  always @(test_mode)
+    brume_tb_pins::test_mode = test_mode;
+
+  always @(posedge core_clk or posedge cfg_clk) begin
+    while (brume_tb_pins::events.size() != 0) begin
+      watch_reports = watch_reports + 1;
+      if (watch_reports <= 4)
+        Bench::fail(brume_tb_pins::events.pop_front());
+      else
+        void'(brume_tb_pins::events.pop_front());
+    end
+  end
+
   // Check the core-side outputs and take beats
   always @(posedge core_clk) begin
     bit valid;
@@ -2518,7 +2654,7 @@ module brume_tb;
       // Check that beats follow on consecutive cycles while fw_ready stays high
       if (!ready)
         steady_segment = 1'b0;
-      if (core_rst_n && previous_core_reset && !zeroize && steady_segment && receive_beat > 0
+      if (core_rst_n && previous_core_reset && !zeroize && !blocked && !test_mode && steady_segment && receive_beat > 0
           && previous_valid && previous_ready && !valid)
         Bench::fail($sformatf("a gap after beat %0d of a segment with fw_ready held at 1", receive_beat));
 
@@ -2635,3 +2771,52 @@ module brume_tb;
   end
 
 endmodule
+
+`ifdef BRUME_TB_PINS
+
+// SRAM read watcher
+module brume_tb_memory_watch (
+  input logic clock,
+  input logic enable,
+  input logic read
+);
+
+  initial
+    brume_tb_pins::memories = brume_tb_pins::memories + 1;
+
+  // Flag every read at a rising clock edge in test mode
+  always @(posedge clock) begin
+    if (brume_tb_pins::enabled && brume_tb_pins::test_mode && enable === 1'b1 && read === 1'b1) begin
+      brume_tb_pins::memory_reads = brume_tb_pins::memory_reads + 1;
+      brume_tb_pins::events.push_back($sformatf("%m: SRAM read at %0.3f ns with test_mode at 1", $realtime));
+    end
+  end
+
+endmodule
+
+// Reset synchronizer output watcher
+module brume_tb_reset_watch (
+  input logic port,
+  input logic reset
+);
+
+  initial
+    brume_tb_pins::synchronizers = brume_tb_pins::synchronizers + 1;
+
+  // Compare the output with its port once both have settled
+  always @(port or reset or brume_tb_pins::test_mode) begin
+    #0.001;
+    if (brume_tb_pins::enabled && brume_tb_pins::test_mode && reset !== port) begin
+      brume_tb_pins::reset_faults = brume_tb_pins::reset_faults + 1;
+      brume_tb_pins::events.push_back($sformatf("%m: reset %b with its port at %b at %0.3f ns in test mode", reset,
+                                                port, $realtime));
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist brume_tb_memory_watch memory_watch (.clock(A_CLK), .enable(A_MEN), .read(A_REN));
+bind RM_IHPSG13_1P_512x64_c2_bm_bist brume_tb_memory_watch memory_watch (.clock(A_CLK), .enable(A_MEN), .read(A_REN));
+bind brume_reset_sync brume_tb_reset_watch reset_watch (.port(rst_n_in), .reset(rst_n_out));
+
+`endif
