@@ -1032,6 +1032,9 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set cells_before [llength [$block getInsts]]
+# The enable buffers were made through the timer, after which the resizer stopped on EST-0104 (inconsistent
+# parasitics state) on the RTL of commit 50a69d5, so the placement estimate is made again first.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
