@@ -485,6 +485,17 @@ The check stays open::
 Main-bench survivors, all modules: 4, 5, 10, 17, 18, 22 and 23. Control:
 94 and 101. Mutants 5 and 17 are caught only by the extra benches.
 
+With the pin watchers taken out of the sign-off configuration, the same
+command on the RTL of commit 50a69d5 and the bench of commit 2dfc573 gives
+24 of 30 over all modules (80%, 26 needed), 23 of 30 by the main bench
+alone, and 18 of 20 in control logic (859 s)::
+
+    OPEN  mutants      1 of 2 items passed, 859 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+
+Its survivors over all modules are 4, 10, 17, 18, 22 and 23. Mutant 17 is
+caught by ``make pin-watch``, outside the sign-off's count.
+
 ====  ================================================  ====================================================
 No.   Mutant                                            Effect at the ports
 ====  ================================================  ====================================================
@@ -524,14 +535,17 @@ acted.
 Weaknesses of this record
 -------------------------
 
-- A release counts only the main bench, which catches 23 of 30. Mutants 5
-  and 17 are caught only by extra benches, and 22 by none.
-- The pin watchers reach inside the design through ``bind``. The design
-  check forbids that in the main bench and did not flag it in the extra
-  bench. They never run on the sign-off's netlists.
-- In the sign-off the reset watcher runs only in coverage's run of the
-  extra bench, on RTL, where nothing is mutated. It was seen to fail only on
-  hand-made RTL copies.
+- A release counts only the main bench, which catches 23 of 30. Mutant 5
+  is caught only by the ``framecount`` extra bench, 17 only by the
+  project's own pin watch, and 22 by no simulation of a mutated design.
+- The pin watchers run only in the project's own ``make pin-watch`` and
+  ``make pin-watch-netlist``. On the final netlist of commit 0eb5252 (RTL
+  of commit 0000af3) the netlist run built with cell models written from
+  Liberty, watched 12 macros with no read in test mode, found no
+  synchronizer, and failed the idle-pin check in 43,805 cycles, as that
+  RTL predates the frame writer change. It has not yet run on a netlist of
+  commit 50a69d5.
+- The reset watcher was seen to fail only on hand-made RTL copies.
 - An entry into test mode meets a frame address read only in some cycles,
   so the sweep catches mutant 17 in 4 to 6 of its 28 entries in slot 2, on
   the RTL states tried.
