@@ -93,6 +93,8 @@ trim_eco, b6531c0           sign-off    +0.108    0.000     +0.081     -        
 trim_eco, room trial        trim ECO    -0.557    -0.611    +0.048     -         0      -
 trim_eco, 1ee0d80           trim ECO    +0.092    0.000     +0.047     -         0      -
 trim_eco, 0eb5252           sign-off    +0.156    0.000     +0.083     -         0      1,020,300
+pin_fields, 50a69d5         placement   -0.36     -         -0.39      -         -      -
+pin_fields, 50a69d5         global rt.  +0.009    0.000     +0.050     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -132,6 +134,12 @@ the worse of the two corners. Their routed register spread at slow was
 in the limits trial and 0.099 ns on commit b6531c0, and sign-off's clock
 check read 0.099 ns on commit b6531c0, 0.139 ns on commit bf7a377 and
 0.242 ns on commit 6dc4d1b.
+
+The rows of pin_fields (pin_fields.rst) run the RTL of commit 50a69d5 with
+the pin-field buffers of commit df1b3dd and the tree stage of commit
+52ba131. Their placement row has ideal clocks and the slow corner alone,
+from a probe of the placed database, and their global route row is the
+stage's own report.
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of
