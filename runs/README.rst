@@ -95,6 +95,7 @@ trim_eco, 1ee0d80           trim ECO    +0.092    0.000     +0.047     -        
 trim_eco, 0eb5252           sign-off    +0.156    0.000     +0.083     -         0      1,020,300
 pin_fields, 50a69d5         placement   -0.36     -         -0.39      -         -      -
 pin_fields, 50a69d5         global rt.  +0.009    0.000     +0.050     0         -      n/a
+pin_fields, 50a69d5         final grt   +0.006    0.000     +0.050     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners

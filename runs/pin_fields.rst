@@ -56,7 +56,7 @@ A trial placement on the power-grid database of commit 0eb5252 buffered
 capacitance miss at placement.
 
 The flow then ran on the RTL of commit 50a69d5 with this flow (the tree
-stage of commit 52ba131, see below), through the global route:
+stage of commit 52ba131, see below), through the final global route:
 
 ::
 
@@ -70,6 +70,11 @@ stage of commit 52ba131, see below), through the global route:
     flow: global route, fast: hold WNS 0.050 ns, TNS 0.000 ns
     flow: violations: slew 0, capacitance 0, fanout 0
     flow: grt took 1319 s, exit status 0
+    flow: final global route overflow: 0
+    flow: final global route, slow: setup WNS 0.006 ns, TNS 0.000 ns
+    flow: final global route, fast: hold WNS 0.050 ns, TNS 0.000 ns
+    flow: violations: slew 0, capacitance 0, fanout 0
+    flow: grt_final took 849 s, exit status 0
 
 ==============================  ==================  ==================
 Figure                          Earlier             This run
@@ -100,8 +105,9 @@ ran to its end.
 Not yet run
 -----------
 
-The final global route, detailed route, ECOs and sign-off of this layout
-have not run, so whether the slew and capacitance misses are gone at
+With no overflow and setup at +0.006 ns on the final global route, the
+detailed route was started. The detailed route, ECOs and sign-off of this
+layout have not finished, so whether the slew and capacitance misses are gone at
 sign-off, at slow and at typical, is not shown yet. The rule that keeps
 the nets across SRAM rows from buffering in the ECOs stays, with the run of
 commit 9fa4c87 as its reason (runs/eco_rows.rst); with the field
