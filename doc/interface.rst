@@ -210,7 +210,8 @@ Bits     Name               Meaning
 4        ``HEADER_ERROR``   An illegal header was received
 5        ``ROLLBACK``       The rollback is latched
 6        ``ZEROIZE``        ``zeroize_req`` is requested
-7        ``ALARM``          A fault-detection check fired (final revision; 0 in the base)
+7        ``ALARM``          A fault-detection check fired (final revision, see `Fault
+                            detection (final revision)`_). Reads 0 in the base revision
 8        ``SCAN_LOCK``      The scan lock is set
 9        ``SW_ROLLBACK``    The rollback was requested through ``CONTROL``
 15:10    reserved           0
@@ -271,15 +272,54 @@ while ``core_rst_n`` is asserted              ``STATUS.PORT_OPEN`` reads 1.
 ``hresetn`` alone                             The data path runs on. Pending ``CONTROL``
                                               requests are lost. The snapshot reads 0 until
                                               renewed.
+An alarm in the cycle where a segment          The rollback wins: the slot is discarded, never
+verifies (final revision)                     sent and not counted in ``VERIFIED_COUNT``.
+An alarm in the cycle of a tag failure, an    One rollback. ``ALARM`` and the other cause's
+illegal header or a ``CONTROL.ROLLBACK``      bit are both set.
+write (final revision)
 ============================================  ================================================
 
 Rollback
 --------
 
-A tag failure, an illegal header or a ``CONTROL.ROLLBACK`` write latches the
-rollback until ``core_rst_n``. Every slot is discarded, the slot being filled
-is never verified, ``zeroize_req`` rises and stays high, ``cfg_ready`` stays
-low and the frame writer stops after the beat already offered.
+A tag failure, an illegal header, a ``CONTROL.ROLLBACK`` write or, in the
+final revision, an alarm latches the rollback until ``core_rst_n``. Every
+slot is discarded, the slot being filled is never verified, ``zeroize_req``
+rises and stays high, ``cfg_ready`` stays low and the frame writer stops after
+the beat already offered.
+
+Fault detection (final revision)
+--------------------------------
+
+This section applies to the final revision only. In the base revision no
+check exists, and ``STATUS.ALARM`` reads 0 at all times.
+
+The final revision checks its keystream engines, GHASH and the tag
+comparison while they run (Brume-CFG specification, section Fault detection
+(final revision)). A check that fires raises an alarm, which has these
+effects:
+
+- the rollback is latched in the same cycle, with every effect listed in
+  `Rollback`_, and ``zeroize_req`` rises;
+- ``STATUS.ALARM`` is set and stays 1 until ``core_rst_n``, like bits 3 to 9.
+  No ``CONTROL`` write, ``hresetn`` or ``cfg_rst_n`` clears it;
+- if the check fired on work for a segment (its keystream, its E(K, J0), its
+  hash or its tag comparison), no beat of that segment is ever offered on the
+  frame-write bus, whatever ``fw_ready`` does. A segment's work ends with its
+  verdict and its last plaintext block. A check that fires later, on a
+  register that still holds a value already used, stops the frame writer
+  after the beat already offered, as any rollback does.
+
+A verdict whose two comparisons disagree is an alarm and not a tag failure:
+it sets ``STATUS.ALARM`` and leaves ``STATUS.TAG_FAIL`` unchanged.
+``STATUS.TAG_FAIL`` is set when both comparisons find a mismatch.
+
+Without an injected fault no check fires, so ``STATUS.ALARM`` stays 0 in
+every run of the block that meets this description. Scan shifting can set it,
+and the ``core_rst_n`` that ends the scan lock clears it. The checks add no
+cycle to the tag verdict and do not change the throughput, so the limits in
+`Tag verdict and throughput`_ hold for both revisions. No register bit is
+added: ``STATUS`` bits 15:10 and 31:28 stay reserved.
 
 Tag verdict and throughput
 --------------------------

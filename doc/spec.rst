@@ -86,22 +86,22 @@ tag word:
 =============================================  ======  ===========
 Step                                           Cycles  Running sum
 =============================================  ======  ===========
-Pin register, FIFO write, pointer
-synchronizer, pop and packing of the tag
-block                                          6       6
-Length block in GHASH, started before the
-tag block is complete                          0       6
-Tag compare (registered)                       2       8
+Crossing of the last tag word, while GHASH
+finishes the last ciphertext block and takes
+the length block                               6       6
+Length block in GHASH (8 steps)                8       14
+Digest register and tag compare (registered)   2       16
 First ``fw_valid`` (the first beat is
-prefetched)                                    1       9
+prefetched)                                    1       17
 =============================================  ======  ===========
 
+The workload run of the mutant check on commit 2dfc573 measures 17 cycles.
 The limit is 22 cycles. The margin absorbs the backlog that builds up when
 ``cfg_clk`` runs faster than half of ``core_clk``. The input unit closes
 ``cfg_ready`` when the words accepted but not yet hashed exceed what nominal
 pacing needs, so the backlog and the verdict stay bounded at any port clock up
-to ``core_clk``. The final revision adds one cycle for the second tag
-comparison.
+to ``core_clk``. The final revision's checks add no cycle (see
+`Fault detection (final revision)`_).
 
 Floorplan
 ---------
@@ -269,16 +269,362 @@ Revisions
 ---------
 
 The base revision is implemented first and its RTL is frozen. The final
-revision adds fault detection as a patch on the base RTL:
+revision adds fault detection as a patch on the base RTL, described in the
+next section. It is implemented in the base's outline, with the same pins and
+macro places.
+
+Fault detection (final revision)
+--------------------------------
+
+The final revision checks the keystream engines, GHASH and the tag
+comparison while they run:
 
 - predicted parity for each byte of each engine's state and key expansion,
   checked every round;
-- a parity check on every GHASH step, with parity prediction as in *Error
-  Detection Schemes for Finite Field Multipliers* (Sargunam and
-  Dhanasekaran);
+- a parity check on every GHASH step, on its accumulator, its operand and H;
 - a second tag comparison on complemented operands.
 
-Every alarm latches the rollback and sets ``STATUS.ALARM``. The checks are
-registered and run one cycle behind the datapath, so they add nothing to the
-round and GHASH loops. The final revision is implemented in the base's
-outline, with the same pins and macro places.
+Each check compares registered values and registers its own result on the
+free-running ``core_clk``. Any set result is an alarm. The alarm drives the
+slot unit's existing ``alarm`` input, which the base ties to 0, so it latches
+the rollback in the cycle it appears, exactly as a failed verdict does, and it
+sets the sticky ``STATUS.ALARM``. The checks add no stage to the round or
+GHASH loops and no cycle to the tag verdict.
+
+Below, the parity of a field (the XOR of its bits) is written P(x). Bytes are
+numbered from the most significant end, as in the RTL: byte *n* of
+``state_q`` is bits 127-8n to 120-8n, byte *m* of ``expansion_q`` is bits
+255-8m to 248-8m.
+
+=======================  =====================  ==========================  ==================
+Check                    Register compared      Prediction taken from       Result register
+                         every cycle
+=======================  =====================  ==========================  ==================
+Engine round             ``state_q``, per byte  round S-box outputs,        ``engine_check_q``,
+                         (16 bits)              round-key parity            one per engine
+Engine key expansion     ``expansion_q``, per   key-schedule S-box          ``engine_check_q``
+                         byte (32 bits)         outputs, parity register
+GHASH accumulator        ``product_q``          ``product_q``, digit, H     ``ghash_check_q``
+GHASH operand            ``operand_q``          block parity, carry         ``ghash_check_q``
+GHASH subkey             ``subkey_q``           H at its load               ``ghash_check_q``
+Tag                      both comparisons       (none)                      ``verdict_pass_q``,
+                                                                            ``pass_inverse_q``
+=======================  =====================  ==========================  ==================
+
+Keystream engines
+~~~~~~~~~~~~~~~~~
+
+Each engine keeps a predicted parity bit for every byte of its state
+(``state_parity_q``, 16 bits) and of its key-expansion register
+(``expansion_parity_q``, 32 bits). They are written in the same cycles as
+``state_q`` and ``expansion_q``, under the same selects, and are reset and
+cleared with them, so the check also holds while the engine is idle. Every
+cycle the parity of each register byte is compared with its predicted bit,
+and any difference sets ``engine_check_q`` at the next edge.
+
+The prediction taps the outputs of the round and key-schedule S-boxes and
+ends at the predicted-parity registers. It feeds nothing back into
+``state_next`` or ``expansion_next``, so the round loop keeps its length. For
+the byte in column c and row r of the state, let t\ :sub:`j` be the ShiftRows
+output in row j of that column (``shifted[4c+j]``), and t\ :sub:`j`\ [7] its
+most significant bit. Because 0x1b has even weight, P(2t) = P(t) xor t[7], and
+MixColumns gives (rows modulo 4, k the round-key byte):
+
+::
+
+   normal round  P(state_next[4c+r]) = P(t_r) ^ P(t_r+2) ^ P(t_r+3) ^ t_r[7] ^ t_r+1[7] ^ P(k)
+   final round   P(state_next[4c+r]) = P(t_r) ^ P(k)
+   load          P(state_next[n])    = P(block_in[n]) ^ key_parity_q[n]
+   clear         P(state_next[n])    = 0
+
+In a round, P(k) for state byte n is ``expansion_parity_q[16+n]``. P(t) is the
+parity of the S-box output that ShiftRows places there, and t[7] is that
+output's bit 7. P(block_in) is taken from the counter block, once for both
+engines.
+
+The upper half of the key expansion takes the lower half's predicted bits.
+Byte b of new word i (byte 16+4i+b) is predicted as the XOR of
+``expansion_parity_q[4j+b]`` for j = 0 to i, which follows the prefix sums of
+the RTL, and the parity of byte b of ``schedule_word``. That is the parity of
+the schedule S-box output that forms the byte, inverted for byte 0 in odd
+rounds because the round constant has exactly one bit set. A load takes
+``key_parity_q`` and a clear gives 0.
+
+``key_parity_q`` (32 bits, one per key byte) is accumulated by the key loader
+from ``fuse_data`` as the key shifts in (key bit 255-i into byte i/8), not
+from the key register. A later upset of the key register therefore shows at
+the next engine load, in the parity of both the state and the key expansion,
+before any block computed with it is used.
+
+The prediction path runs from the S-box outputs through a byte parity (three
+XOR levels), the five-term sum (three) and the select with the round-key
+parity (two), about three XOR levels more than the round's MixColumns and
+AddRoundKey. It is estimated at 6.5 to 7 ns at the slow corner, against about
+7.9 ns available. Each tap adds one load to an S-box output bit and each
+parity tree one load to a state bit, so you should buffer the taps off the
+loop nets. If the first synthesis of the final revision misses timing on this
+path, register the 40 tapped bits of each engine (the parity and bit 7 of
+every S-box output) and finish the prediction one cycle later. The engine
+check then runs two cycles behind, which still leaves the margins in the
+budget below.
+
+A parity function of each S-box input, separate from the S-box, would also
+catch errors inside the S-boxes. The keystream unit synthesized alone gave
+32,400 cells, mostly in its 40 S-boxes (run record First synthesis of the
+whole RTL, commit 653f430). At about an eighth of an S-box each, 40 such
+functions are estimated at 3,600 cells, which would take the added logic from
+about 7% to 12% or more, beyond the 8% that the outline's starting
+utilization of 54% allows. The prediction therefore taps the S-box outputs.
+
+``engine_check_q`` is clocked by the free-running ``core_clk`` because the
+engine's clock gate closes in the cycle after the final round when no block
+follows. A result register on the gated clock would never check the final
+round of a segment's last block, of H or of E(K, J0).
+
+GHASH
+~~~~~
+
+Each step computes W' = W x\ :sup:`16` mod P + D H, with W the accumulator
+(``product_q``), D the digit (``operand_q[127:112]``), H the hash subkey
+(``subkey_q``), all in polynomial order, and P = x\ :sup:`128` + x\ :sup:`7` +
+x\ :sup:`2` + x + 1. This is the most-significant-first recursion of *A
+Super-Serial Galois Fields Multiplier for FPGAs and its Application to
+Public-Key Algorithms*, section 2.1, equation (2), taken 16 bits of the
+multiplier at a time, with the reduction by identity (3).
+
+For any A of degree below 128 and 0 <= k <= 16, A x\ :sup:`k` mod P is A
+shifted left by k and truncated to 128 bits, XOR the k overflow bits w times
+x\ :sup:`7` + x\ :sup:`2` + x + 1 (``fold_overflow``). That term is four
+copies of w, shifted by 0, 1, 2 and 7 and all inside 128 bits, so its parity
+is 0 and
+
+::
+
+   P(A x^k mod P) = P(A[127-k:0])
+
+Summed over the step, the predicted parity of ``step_result`` is
+
+::
+
+   P(step_result) = (not first_step and P(product_q[111:0]))
+                    xor  XOR over k = 0..15 of (digit[k] and h_k)
+
+   h_k = P(subkey_q[127-k:0])
+
+The prediction depends only on the even weight of x\ :sup:`7` + x\ :sup:`2` + x + 1
+and on the digit being no wider than 121 bits. *Error Detection Schemes for
+Finite Field Multipliers* lists parity prediction among the concurrent error
+detection schemes for polynomial-basis multipliers (section 1) but gives no
+prediction for a multiplier of this form. Its own schemes repeat the
+multiplication, by time redundancy (section 2.1) or modular inversion
+(section 3), for which GHASH has no spare cycle. The prediction above is
+derived for this multiplier.
+
+The step parity alone cannot see an error in the operand, because a flipped
+digit bit changes the product and its prediction alike. The operand and H
+therefore have parity bits of their own:
+
+====================  ======================================================
+Register              Contents
+====================  ======================================================
+``subkey_parity_q``   h\ :sub:`0` to h\ :sub:`15`, computed from ``hash_subkey`` in the
+                      cycle H is loaded, cleared with H
+``product_parity_q``  P(step_result) as predicted above, written with
+                      ``product_q`` and cleared with it
+``operand_parity_q``  At a take, the block parity XOR the carry parity. The
+                      carry parity follows ``carry_value``: the predicted
+                      P(step_result) for a take in the last step of a block
+                      that is not the segment's last, ``product_parity_q``
+                      for a take while GHASH idles with the segment open, and
+                      0 otherwise. At a shift, its own value XOR P(digit).
+                      Written in the same cycles as ``operand_q`` and cleared
+                      with it
+block parity          P(``hash_block``), accumulated by the input unit from
+                      each word as it is popped (for the length block, from
+                      its two length fields), so it does not read the packing
+                      register
+====================  ======================================================
+
+Every cycle P(``product_q``) is compared with ``product_parity_q``,
+P(``operand_q``) with ``operand_parity_q`` and P(``subkey_q``) with
+h\ :sub:`0`. Any difference sets ``ghash_check_q`` at the next edge. Like the
+engine's, it is clocked by the free-running ``core_clk``, because the GHASH
+clock gate closes after the last step of a segment when no block waits. The
+prediction is about ten XOR levels deep, far shorter than the step, and adds
+one load to each accumulator, digit and H bit, none to the step itself.
+
+Tag comparison
+~~~~~~~~~~~~~~
+
+The tag unit keeps complemented copies of both operands. ``digest_inverse_q``
+is loaded with the inverted digest when ``digest_q`` is, and
+``expected_inverse_q`` with the inverted ``tag_block`` XOR ``mask_q`` when
+``expected_q`` is. In the verdict cycle a second comparator registers
+``pass_inverse_q`` beside the base's ``verdict_pass_q``. A segment passes only
+when both find equality. When they disagree, the verdict is an alarm and not
+a tag failure. ``STATUS.TAG_FAIL`` is set only when both find a mismatch.
+
+A single-bit upset in any of the four operand registers, or in either result
+register, therefore leaves the verdict a failure or makes the results
+disagree, and can never pass a segment. The copies are complemented so that
+a fault forcing both copies of one operand to the same value cannot satisfy
+both comparisons.
+
+Alarm and the verdict
+~~~~~~~~~~~~~~~~~~~~~
+
+The alarm is the OR of the two ``engine_check_q``, ``ghash_check_q`` and a
+disagreement at a verdict. It is a rollback cause in the same cycle, beside
+the failed verdict. The slot unit frees every slot at the next edge, and the
+frame writer's beat select, which already masks beats with the rollback,
+takes no new beat in that cycle. A slot is therefore never released in or
+after a cycle in which the alarm is set.
+
+The verdict does not wait for the checks, because every check on a
+segment's data has its result registered no later than that segment's
+verdict. The cycles below are counted from edge a, at which GHASH takes the
+segment's length block, and from edge e, at which an engine starts the
+segment's last keystream block.
+
+========  ==========================================  ===========================================
+Cycle     Datapath                                    Checks
+========  ==========================================  ===========================================
+a to a+7  Eight steps of the length block             Operand and H compared every cycle
+a+8       ``product_q`` holds the digest              Accumulator parity of the last step
+          (``digest_valid``)                          compared
+a+9       ``digest_q`` and ``digest_inverse_q``       ``ghash_check_q`` holds the last step's
+          loaded, both comparisons made               result
+a+10      Verdict. The slot is released unless the    A disagreement is an alarm in this cycle
+          alarm is set
+a+11      First ``fw_valid`` of the segment           (none)
+e+15      ``state_q`` holds the block                 Final round compared
+e+16      Block in the keystream buffer, earliest     ``engine_check_q`` holds the final
+          staging write                               round's result
+e+18      Earliest cycle the slot is complete or      (none)
+          verified
+e+22      Earliest ``fw_valid`` of the segment        (none)
+========  ==========================================  ===========================================
+
+The GHASH result of the last step comes one cycle before the verdict, the
+tag comparison in the verdict cycle, and the engine result six cycles before
+the segment's first beat can be offered. E(K, J0) and H are checked at e+16
+of their own blocks, long before any verdict that uses them.
+
+Budgets
+~~~~~~~
+
+=============================================  ======  ===========
+Step                                           Cycles  Running sum
+=============================================  ======  ===========
+Crossing of the last tag word, while GHASH
+finishes the last ciphertext block and takes
+the length block                               6       6
+Length block in GHASH (8 steps)                8       14
+Digest register and both comparisons
+(registered)                                   2       16
+First ``fw_valid``                             1       17
+Added by the checks                            0       17
+=============================================  ======  ===========
+
+The verdict limit stays 22 cycles, with a margin of 5. The 17 is the base's
+measure (workload run of the mutant check on commit 2dfc573). The final
+revision's own workload run must confirm it. The checks never stall the
+input unit, the engines or GHASH, so the throughput is the base's (16.001
+bits a cycle in the same run) against the limit of 15.84.
+
+Two paths grow. The prediction in each engine is described above. The path
+from the tag unit's result registers to the frame writer's output flops gains
+one AND for the two results, and the alarm OR enters the rollback causes
+beside the failed verdict at the same depth. That path already has about ten
+logic levels and has not yet been timed on a layout.
+
+Coverage
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Detected
+     - Not detected
+   * - Every odd-weight error within a byte of an engine's ``state_q`` or
+       ``expansion_q``, in the cycle after it appears.
+     - Even-weight errors within one byte of an engine register.
+   * - Odd-weight errors that arise after the S-box outputs, in ShiftRows,
+       MixColumns, AddRoundKey, the load select and the key-schedule XORs.
+     - Errors inside the round and key-schedule S-boxes, which the prediction
+       taps.
+   * - A single-bit upset of the key register, at the next engine load.
+     - Faults in the round control (``round_q``, ``final_q``, ``busy_q``,
+       start and cancel) and the round constant, which steer the datapath and
+       the prediction alike. Setting ``final_q`` early writes a block of fewer
+       rounds as plaintext under a passing tag.
+   * - Odd-weight errors in the GHASH accumulator, operand or H, and in a
+       step's H x\ :sup:`k` terms or reduction, in the cycle after.
+     - Even-weight errors across all 128 bits of a GHASH register, since
+       each has one parity bit.
+   * - A single-bit upset in any of the four tag operand registers or the
+       two result registers.
+     - The counter block, J0, the mask ``mask_q`` and the received tag before
+       the copies are made, ``fuse_data`` and the fuse read control. These
+       give a consistent wrong value, which fails the tag or, for the counter,
+       gives a wrong keystream under a passing tag.
+   * -
+     - The keystream buffer, the plaintext register, the staging SRAMs and the
+       frame writer.
+   * -
+     - The release control. A single-bit upset of a slot state turns
+       complete (2) into verified (3), or filling (1) into verified, and a
+       flip of ``passed_q`` or the verdict pointer releases a slot without a
+       passing verdict. Beats of an unverified segment are then offered until
+       its failing verdict rolls back, about seven beats for a forged
+       segment.
+   * -
+     - The check registers, the alarm OR and the sticky alarm bit themselves.
+
+With a valid segment, a single-bit flip in an engine or GHASH register of
+the Detected column sets ``STATUS.ALARM`` in the cycle after the flip (the key
+register at the next engine load). A flip in a tag operand register between
+its load and the verdict, or in a result register in the verdict cycle, sets
+it at the verdict. When the flip hits work for the segment (its keystream,
+its E(K, J0), its hash or its tag comparison), no beat of the segment is
+offered. Without
+injected faults the alarm never sets. The fault-injection simulation checks
+both rules.
+
+Size
+~~~~
+
+These are estimates for the first synthesis of the final revision to
+measure. Areas use 52.6 um2 a flip-flop (``sg13g2_dfrbp_1``) and about 13.5
+um2 for the other cells, which are mostly XOR gates.
+
+==============================  =====  ===========  ============
+Item                            Flops  Other cells  Area (um2)
+==============================  =====  ===========  ============
+Engine parity, two engines      98     1,460        24,900
+Counter block and key parity    32     180          4,100
+GHASH parity                    23     600          9,300
+Tag copies and comparison       257    175          15,900
+Alarm                           1      10           200
+Total                           411    2,425        54,400
+==============================  =====  ===========  ============
+
+That is 7.4% of the base's 738,559 um2, within the 8% (59,085 um2) that the
+outline is sized for, and about 5% of its cells. The 411 flip-flops join the
+thirteen ``core_clk`` chains, which stay at most 500 flip-flops each.
+
+Scan and clears
+~~~~~~~~~~~~~~~
+
+Every new register is reset by ``core_rst_n``. The predicted parities are
+cleared with the registers they follow. ``key_parity_q``,
+``subkey_parity_q``, ``expansion_parity_q``, ``digest_inverse_q`` and
+``expected_inverse_q`` hold parities of the key, H and round keys, or E(K, J0)
+in the expected tag, so the scan-entry clear clears them too. The scan-shift
+check looks for whole words, not parity bits, so this rule is what keeps them
+out of the unload.
+
+Shifted values make the checks fire in test mode, so ``STATUS.ALARM`` and
+the rollback can be set after scan. The ``core_rst_n`` that ends the scan
+lock clears them.
