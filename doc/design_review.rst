@@ -218,3 +218,80 @@ changed the RTL after the freeze or the project's records.
      - The picture leaves out fill and colours the standard cells by unit.
      - runs/base_units.png, drawn by flow/picture.py from the routed layout
        of commit 0eb5252.
+
+Review of the final revision's plan
+-----------------------------------
+
+The fault detection of the final revision was reviewed against the
+requirements and its specification alone, before its RTL, and the
+specification's own derivation found further cases. Worked examples of the
+engine and GHASH parity identities were checked with a short model (the
+FIPS-197 AES-256 example and random operands, no mismatch). The fixes below
+marked as adopted are in the specification. The others are still to be
+taken into it before the RTL is written, and no test of any row has run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Slot release on one upset. A forged segment (a known segment's ciphertext XOR a chosen delta, with its original header and tag) is complete about 6 cycles after its last tag word and gets its failing verdict at a+10, about cycle 16. A flip of bit 0 of its slot state at cycle 7 turns complete (2) into verified (3). The frame writer then offers about seven beats of plaintext XOR delta before the verdict rolls back. No check fires. The plan lists this as not detected, but it is the cheapest single-bit path to writing chosen frame data.
+     - serious
+     - Keep a complemented pair of pass flags per slot, written only from ``verdict_pass_q`` and ``pass_inverse_q``, and let the beat select take a beat only when both agree on pass. Encode slot states so that verified and sending are at distance 2 from free, filling and complete. About 12 flip-flops in all.
+     - Fault-injection target: slot state bits, ``passed_q`` and the verdict pointer, every cycle from complete to verdict of a forged segment. No ``fw_valid`` may rise.
+   * - Round control. In round 1 of a keystream block, a flip of ``final_q`` makes the engine do a final round with K1. The prediction takes the final-round equation with the same round-key parity, so ``engine_check_q`` stays 0. The block SR(SB(ctr XOR K0)) XOR K1 is used as keystream, the tag passes because GHASH covers the ciphertext, and a wrong frame is written. Where configuration memory can be read back, two such blocks give K0 byte by byte and then K1 (round reduction).
+     - serious
+     - Keep a complemented copy of ``round_q`` in each engine and check every cycle that the two agree and that ``final_q`` equals (``round_q`` = 14). Feed the result into ``engine_check_q``. About 6 flip-flops and 30 cells an engine.
+     - Fault-injection target: ``round_q``, ``final_q`` and ``busy_q`` in every round of a segment's last keystream block. ``STATUS.ALARM`` must set and no beat of the segment may be offered.
+   * - Stale tag pair. Segment S verifies. Segment S' follows with S's header (same J0) and tag and a changed ciphertext, so its expected tag equals S's digest. At S' edge a+9, one upset in the load enable (clock-gate latch or enable flop) shared by ``digest_q`` and ``digest_inverse_q`` leaves both holding S's digest and its complement. Both comparisons find equality and S' is sent. The complement does not help because both copies follow one enable. A clear that zeroes all four operand registers also satisfies both comparisons.
+     - serious
+     - Load ``digest_inverse_q`` and ``expected_inverse_q`` from enable flip-flops of their own, and keep a fresh flag per operand register that is set at its load and cleared at each verdict. A verdict passes only with all four flags set.
+     - Fault-injection target: the digest and expected load enables and their clock-gate latches at a+8 and a+9, with a replayed J0 and tag. No beat of S' may be offered.
+   * - Counter block. A flip of bit 0 of the counter's low word between two increments makes the engines encrypt another counter. ``P(block_in)`` is taken from the same register, so nothing fires, and the segment's plaintext is wrong under a passing tag.
+     - moderate
+     - Keep one predicted parity bit for the counter block, loaded from the block parity of header block 1 (J0) and updated at each inc32 with the parity of the number of bits that flip (the trailing ones of the low word plus one, or 32 at the wrap to 0). Compare it with P(counter) every cycle. 2 flip-flops and about 45 cells.
+     - Fault-injection target: counter block register in the header and data phases. ``STATUS.ALARM`` must set.
+   * - Block parity scope. The plan accumulates the block parity from each word as it is popped. (1) Back to back, tag word 3 of segment n is popped after the length block is taken at a. If it is accumulated (0x00000001 has parity 1), header block 0 of n+1 is taken at a+8 with ``operand_parity_q`` inverted, and ``ghash_check_q`` sets at a+9. (2) ``cfg_rst_n`` after words 0 and 1 of a block are popped leaves their parity in the accumulator, and the resent header block 0 fires the same way. Both are false alarms with zeroize in fault-free operation.
+     - moderate
+     - State that the accumulator is loaded (not XORed) by word 0 of each hashed block, takes only words that enter ``hash_block`` (never tag words), and follows the same word count as the packing register, which the abort resets.
+     - Bench run: back-to-back full segments with tag words of odd parity, and ``cfg_rst_n`` at each word position of header, data and tag blocks followed by a valid segment. ``STATUS.ALARM`` must stay 0.
+   * - Rollback hold. An alarm at cycle X latches the rollback at X+1 and ``zeroize_req`` rises. A flip of the rollback latch to 0 at X+5 lets ``cfg_ready`` reopen and ``zeroize_req`` fall while ``STATUS.ALARM`` still reads 1, against the Rollback section (latched until ``core_rst_n``).
+     - moderate
+     - Hold the rollback as the OR of the rollback latch and the sticky cause bits (``ALARM``, ``TAG_FAIL``, ``HEADER_ERROR``, ``SW_ROLLBACK``), so that two flip-flops must flip.
+     - Fault-injection target: the rollback latch after an alarm and after a tag failure. ``zeroize_req`` must stay high and ``cfg_ready`` low.
+   * - Checks on dead registers. The engine and GHASH checks run while idle. After the last segment has been sent, engine 0 still holds its final-round state. One upset in ``state_q`` hours later sets ``engine_check_q``, latches the rollback and raises ``zeroize_req`` with no segment in flight. About 1,270 continuously checked bits (engine state and expansion, GHASH accumulator, operand, H) make every such upset in a configured radiation-tolerant part a zeroize.
+     - moderate
+     - Decide with the customer. Either qualify the engine checks with busy or an unconsumed block in ``state_q``, and the accumulator and operand checks with an open segment or a pending digest (H and the key stay checked), or write down that an idle upset zeroizes.
+     - Fault-injection target: idle engine and GHASH registers after the last beat, with the outcome stated in the interface description.
+   * - Area. (1) The tag row's 175 cells are the second comparator alone (128 XOR, 43 in the tree, 4 in the alarm). The 128 gates that form the inverted tag XOR mask are missing (697 um2 as inverters, 1,858 um2 as XNOR). (2) The 411 flip-flops are priced as ``sg13g2_dfrbp_1`` (52.6 um2). As ``sg13g2_sdfrbp_1`` (68.9 um2) they add 6,711 um2, so the total is 61,111 um2 (8.27%) if 738,559 um2 is a scan-inserted figure. (3) The timing fallback adds at least 80 flip-flops (4,209 um2), which gives 58,609 um2, and 59,306 to 60,467 um2 with (1), above the 59,085 um2 limit.
+     - moderate
+     - Say whether 738,559 um2 is before or after scan insertion and price both sides alike. Add the inverse-input gates. Cut the fallback after the five-term sum (16 flip-flops an engine, 1,684 um2 for both), leave the shallower key-expansion prediction as it is, and give the fallback's area.
+     - Synthesis figure of the final revision after scan insertion, against the base's figure from the same flow.
+   * - Coverage wording. Single-net faults in MixColumns and the GHASH step can be even-weight. With t = 0x9c, losing the 0x1b fold on one xtime branch changes the byte by 0x1b (weight 4), so the parity holds and a keystream byte is wrong under a passing tag. A fault on H bit 5 after its parity tap, with digit bits 0 and 3 set, gives the error 0x120 (weight 2), which is missed. The tag then fails. A fault on one reduction input bit flips 4 bits. The Detected column lists MixColumns and the reduction without this limit.
+     - minor
+     - Restrict the Detected entries to single-bit errors at a register or gate output, and list xtime fold nets, fanned-out H and digit nets, and reduction inputs as not detected.
+     - Fault-injection target: xtime fold nets and H nets, recorded as expected misses.
+   * - Key-expansion text. "The upper half of the key expansion takes the lower half's predicted bits" does not say that bytes 0 to 15 take the old bytes 16 to 31's predicted bits. The prefix-sum rule for bytes 16 to 31 is correct, and a model of the equations matches FIPS-197 C.3 with no parity mismatch in any round.
+     - minor
+     - Say that the lower half takes the upper half's predicted bits and that the new upper half is predicted from the old lower half by the prefix sums.
+     - Bench run: fault-free random keys and blocks with ``STATUS.ALARM`` at 0.
+   * - A second tag comparison registered one cycle after the verdict, with a verdict that does not wait for it, lets a faulty pass at cycle V raise ``fw_valid`` at V+1. The alarm arrives at V+1 too, but a beat once offered is held until taken, so one forged beat is written.
+     - serious
+     - The two comparisons run in parallel and a segment passes only when both pass (adopted in the specification).
+     - Fault-injection target: the tag comparison's operands in the verdict cycle. No beat may be offered.
+   * - A check register on a unit's gated clock misses the last round: an engine's gate closes at the edge after its final state appears, so the final round of H, of E(K, J0) and of a segment's last block are never checked. GHASH likewise.
+     - moderate
+     - Every check result register runs on the free-running ``core_clk`` (adopted in the specification).
+     - Fault-injection target: engine state in the final round of a segment's last block. ``STATUS.ALARM`` must set.
+   * - Independent parity S-boxes for the prediction would take the added logic to 12% or more, over the 8% that the outline allows.
+     - moderate
+     - The prediction taps the round's S-box outputs, so faults inside the S-boxes go undetected, which the specification lists.
+     - Synthesis figure of the final revision against the base.
+   * - *Error Detection Schemes for Finite Field Multipliers* names parity prediction only as earlier work (section 1) and sets it aside (section 3). Its own schemes repeat the multiplication, for which GHASH has no spare cycle.
+     - minor
+     - The step parity prediction is derived for this design's digit-serial multiplier from the recursion of *A Super-Serial Galois Fields Multiplier for FPGAs and its Application to Public-Key Algorithms*, section 2.1, and the specification says so.
+     - A model check of the identity on random operands, and fault injection on the GHASH accumulator and step inputs.
