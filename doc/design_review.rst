@@ -226,10 +226,11 @@ The fault detection of the final revision was reviewed against the
 requirements and its specification alone, before its RTL, and the
 specification's own derivation found further cases. Worked examples of the
 engine and GHASH parity identities were checked with a short model (the
-FIPS-197 AES-256 example and random operands, no mismatch). The fixes below
-marked as adopted are in the specification. The others are still to be
-taken into it before the RTL is written, and no test of any row has run
-yet.
+FIPS-197 AES-256 example and random operands, no mismatch). Every fix below
+is now in the specification, where the idle-check finding is answered with
+one rule: a check runs only while the value it guards is still to be used,
+and slot state and the rollback registers are checked at all times. No test
+of any row has run yet, and the final revision's RTL is not written.
 
 .. list-table::
    :header-rows: 1

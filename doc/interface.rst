@@ -294,25 +294,42 @@ Fault detection (final revision)
 This section applies to the final revision only. In the base revision no
 check exists, and ``STATUS.ALARM`` reads 0 at all times.
 
-The final revision checks its keystream engines, GHASH and the tag
-comparison while they run (Brume-CFG specification, section Fault detection
-(final revision)). A check that fires raises an alarm, which has these
-effects:
+The final revision checks its keystream engines, the counter blocks, GHASH,
+the tag comparison and the release of staging slots while they work
+(Brume-CFG specification, section Fault detection (final revision)). A check
+that fires raises an alarm, which has these effects:
 
 - the rollback is latched in the same cycle, with every effect listed in
   `Rollback`_, and ``zeroize_req`` rises;
 - ``STATUS.ALARM`` is set and stays 1 until ``core_rst_n``, like bits 3 to 9.
   No ``CONTROL`` write, ``hresetn`` or ``cfg_rst_n`` clears it;
-- if the check fired on work for a segment (its keystream, its E(K, J0), its
-  hash or its tag comparison), no beat of that segment is ever offered on the
-  frame-write bus, whatever ``fw_ready`` does. A segment's work ends with its
-  verdict and its last plaintext block. A check that fires later, on a
-  register that still holds a value already used, stops the frame writer
-  after the beat already offered, as any rollback does.
+- if the check fired on work for a segment (its counter blocks, its
+  keystream, its E(K, J0), its hash, its tag comparison or its slot), no beat
+  of that segment is ever offered on the frame-write bus, whatever
+  ``fw_ready`` does. A segment's work ends with its verdict and its last
+  plaintext block. A check that fires later, on a register that still holds
+  a value already used, stops the frame writer after the beat already
+  offered, as any rollback does.
 
 A verdict whose two comparisons disagree is an alarm and not a tag failure:
 it sets ``STATUS.ALARM`` and leaves ``STATUS.TAG_FAIL`` unchanged.
-``STATUS.TAG_FAIL`` is set when both comparisons find a mismatch.
+``STATUS.TAG_FAIL`` is set when both comparisons find a mismatch. Once a
+rollback is latched, a single upset can neither reopen ``cfg_ready`` nor
+lower ``zeroize_req`` before ``core_rst_n``.
+
+The checks follow work in flight. An upset in a register that holds no work
+in flight never sets ``STATUS.ALARM``, so the block can idle between
+configurations without a zeroize from a single upset. Two kinds of register
+are the exceptions:
+
+- The key and H keep their values between segments and are checked when a
+  segment uses them. An upset of either while the block idles sets
+  ``STATUS.ALARM`` during the next segment, before any of its beats is
+  offered. That segment is rolled back and ``zeroize_req`` rises. You must
+  then assert ``core_rst_n``, which reads the key again and recomputes H.
+- The staging slots' state and the rollback registers are checked at all
+  times. An upset there can latch the rollback and raise ``zeroize_req`` with
+  no segment in flight.
 
 Without an injected fault no check fires, so ``STATUS.ALARM`` stays 0 in
 every run of the block that meets this description. Scan shifting can set it,

@@ -116,7 +116,8 @@ Item                      Size                    Derivation
 ========================  ======================  =================================
 Base synthesized area     738,559 um2             base RTL at its freeze, two
                                                   engines, 54,467 cells,
-                                                  synthesis buffers left out
+                                                  synthesis buffers left out,
+                                                  before scan insertion
 Final estimate            797,644 um2             8% more than the base
 Free area needed          1.477 mm2               final estimate over 54%
 512x64 SRAM               784.48 x 191.34 um      kit macro, eight of them
@@ -276,13 +277,18 @@ macro places.
 Fault detection (final revision)
 --------------------------------
 
-The final revision checks the keystream engines, GHASH and the tag
-comparison while they run:
+The final revision checks the keystream engines, GHASH, the tag comparison
+and the release of staging slots while they work:
 
 - predicted parity for each byte of each engine's state and key expansion,
-  checked every round;
+  checked every round, and a complemented round counter;
+- a predicted parity bit for the counter block, checked at each engine load;
 - a parity check on every GHASH step, on its accumulator, its operand and H;
-- a second tag comparison on complemented operands.
+- a second tag comparison on complemented operands, each operand register
+  with its own load enable and a flag that shows it was loaded for this
+  verdict;
+- slot state codes at distance 2 and a complemented pair of pass flags per
+  slot, both of which the frame writer needs before it takes a beat.
 
 Each check compares registered values and registers its own result on the
 free-running ``core_clk``. Any set result is an alarm. The alarm drives the
@@ -296,20 +302,29 @@ numbered from the most significant end, as in the RTL: byte *n* of
 ``state_q`` is bits 127-8n to 120-8n, byte *m* of ``expansion_q`` is bits
 255-8m to 248-8m.
 
-=======================  =====================  ==========================  ==================
-Check                    Register compared      Prediction taken from       Result register
-                         every cycle
-=======================  =====================  ==========================  ==================
-Engine round             ``state_q``, per byte  round S-box outputs,        ``engine_check_q``,
-                         (16 bits)              round-key parity            one per engine
-Engine key expansion     ``expansion_q``, per   key-schedule S-box          ``engine_check_q``
-                         byte (32 bits)         outputs, parity register
-GHASH accumulator        ``product_q``          ``product_q``, digit, H     ``ghash_check_q``
-GHASH operand            ``operand_q``          block parity, carry         ``ghash_check_q``
-GHASH subkey             ``subkey_q``           H at its load               ``ghash_check_q``
-Tag                      both comparisons       (none)                      ``verdict_pass_q``,
-                                                                            ``pass_inverse_q``
-=======================  =====================  ==========================  ==================
+=======================  ===========================  ==========================  ===================
+Check                    Register compared            Prediction taken from       Result register
+=======================  ===========================  ==========================  ===================
+Engine round             ``state_q``, per byte        round S-box outputs,        ``engine_check_q``,
+                         (16 bits)                    round-key parity            one per engine
+Engine key expansion     ``expansion_q`` bytes        key-schedule S-box          ``engine_check_q``
+                         16 to 31                     outputs, parity register
+Round control            ``round_q``, ``final_q``,    ``round_inverse_q``         ``engine_check_q``
+                         ``busy_q``
+Counter block            ``engine_block``             J0's block parity, inc32    ``engine_check_q``
+GHASH accumulator        ``product_q``                ``product_q``, digit, H     ``ghash_check_q``
+GHASH operand            ``operand_q``                block parity, carry         ``ghash_check_q``
+GHASH subkey             ``subkey_q``                 H at its load               ``ghash_check_q``
+Tag                      both comparisons             fresh flags                 ``verdict_pass_q``,
+                                                                                  ``pass_inverse_q``
+Slot state               state codes, pass flags,     (none)                      ``slot_check_q``
+                         verdict slot
+=======================  ===========================  ==========================  ===================
+
+Every copy that a check adds beside an existing register (an enable
+flip-flop, a complemented register) carries a keep attribute. Synthesis
+merges flip-flops that have the same inputs, which would put both copies
+back on one flip-flop.
 
 Keystream engines
 ~~~~~~~~~~~~~~~~~
@@ -318,9 +333,16 @@ Each engine keeps a predicted parity bit for every byte of its state
 (``state_parity_q``, 16 bits) and of its key-expansion register
 (``expansion_parity_q``, 32 bits). They are written in the same cycles as
 ``state_q`` and ``expansion_q``, under the same selects, and are reset and
-cleared with them, so the check also holds while the engine is idle. Every
-cycle the parity of each register byte is compared with its predicted bit,
-and any difference sets ``engine_check_q`` at the next edge.
+cleared with them. While the engine is live (see `Checks in idle time`_),
+the parity of each state byte and of bytes 16 to 31 of the key expansion is
+compared every cycle with its predicted bit, and any difference sets
+``engine_check_q`` at the next edge.
+
+Bytes 0 to 15 of ``expansion_q`` are not compared themselves. They feed only
+the prefix sums of the next expansion step, so an error in one of them shows
+in bytes 16 to 31 one cycle later, before any round key derived from it is
+added to the state. Their predicted bits stay, because the prediction and the
+fallback below use them.
 
 The prediction taps the outputs of the round and key-schedule S-boxes and
 ends at the predicted-parity registers. It feeds nothing back into
@@ -342,11 +364,12 @@ parity of the S-box output that ShiftRows places there, and t[7] is that
 output's bit 7. P(block_in) is taken from the counter block, once for both
 engines.
 
-The upper half of the key expansion takes the lower half's predicted bits.
-Byte b of new word i (byte 16+4i+b) is predicted as the XOR of
-``expansion_parity_q[4j+b]`` for j = 0 to i, which follows the prefix sums of
-the RTL, and the parity of byte b of ``schedule_word``. That is the parity of
-the schedule S-box output that forms the byte, inverted for byte 0 in odd
+In each expansion step the lower half (bytes 0 to 15) takes the old upper
+half's predicted bits (bytes 16 to 31), and the new upper half is predicted
+from the old lower half by the prefix sums of the RTL. Byte b of new word i
+(byte 16+4i+b) is predicted as the XOR of ``expansion_parity_q[4j+b]`` for
+j = 0 to i and the parity of byte b of ``schedule_word``. That is the parity
+of the schedule S-box output that forms the byte, inverted for byte 0 in odd
 rounds because the round constant has exactly one bit set. A load takes
 ``key_parity_q`` and a clear gives 0.
 
@@ -362,24 +385,87 @@ parity (two), about three XOR levels more than the round's MixColumns and
 AddRoundKey. It is estimated at 6.5 to 7 ns at the slow corner, against about
 7.9 ns available. Each tap adds one load to an S-box output bit and each
 parity tree one load to a state bit, so you should buffer the taps off the
-loop nets. If the first synthesis of the final revision misses timing on this
-path, register the 40 tapped bits of each engine (the parity and bit 7 of
-every S-box output) and finish the prediction one cycle later. The engine
-check then runs two cycles behind, which still leaves the margins in the
-budget below.
+loop nets.
+
+If the first synthesis of the final revision misses timing on this path, cut
+the prediction after the five-term sum. ``state_parity_q`` then takes the
+sum without P(k) (P(t_r) alone in the final round, P(block_in[n]) at a load,
+0 at a clear), and the compare adds ``expansion_parity_q[n]``. In the cycle
+after a round or a load, that bit is the parity of the round-key byte that
+was added, because the lower half has just taken the upper half's predicted
+bits, and after a load it is ``key_parity_q[n]``. The register keeps its 16
+bits, the check keeps its cycle, and the two XOR levels move from the
+prediction to the compare, so the fallback adds no flip-flop and about no
+cells. The key-expansion prediction is shallower and stays as it is.
 
 A parity function of each S-box input, separate from the S-box, would also
 catch errors inside the S-boxes. The keystream unit synthesized alone gave
 32,400 cells, mostly in its 40 S-boxes (run record First synthesis of the
 whole RTL, commit 653f430). At about an eighth of an S-box each, 40 such
-functions are estimated at 3,600 cells, which would take the added logic from
-about 7% to 12% or more, beyond the 8% that the outline's starting
-utilization of 54% allows. The prediction therefore taps the S-box outputs.
+functions are estimated at 3,600 cells, which would take the added logic
+from about 7.5% to about 14%, beyond the 8% that the outline's starting
+utilization of 54% allows. The
+prediction therefore taps the S-box outputs.
 
 ``engine_check_q`` is clocked by the free-running ``core_clk`` because the
 engine's clock gate closes in the cycle after the final round when no block
 follows. A result register on the gated clock would never check the final
 round of a segment's last block, of H or of E(K, J0).
+
+Round control
+~~~~~~~~~~~~~
+
+The round control steers the datapath and the prediction alike, so a flip of
+``final_q`` in round 1 would make the engine do a final round with K1 that
+the parity cannot see. Each engine therefore keeps ``round_inverse_q``, a
+complemented copy of ``round_q`` on the same gated clock. It is loaded with
+1110 at a start and 1111 at a clear, a cancel and after the final round, and
+counts down while ``round_q`` counts up, from its own value.
+
+While the engine is live, three conditions are checked every cycle, and a
+miss sets ``engine_check_q`` at the next edge:
+
+- ``round_inverse_q`` is the complement of ``round_q``;
+- ``final_q`` equals (``round_q`` = 14);
+- ``busy_q`` equals (``round_q`` is not 0).
+
+An upset of any bit of these four registers therefore sets the alarm before
+the block that it changes is taken. The round
+constant is decoded from the checked ``round_q``.
+
+Counter block
+~~~~~~~~~~~~~
+
+The engines take ``engine_block``, which is ``j0_high_q`` with
+``start_counter_q`` (0 for H). ``issue_counter_q`` holds the next counter.
+The keystream unit keeps one predicted parity bit beside each counter
+register:
+
+====================  ================================================================
+Register              Contents
+====================  ================================================================
+``issue_parity_q``    P(``j0_high_q``, ``issue_counter_q``). Loaded at a segment
+                      start from the block parity of header block 1 (J0), and XORed
+                      at each inc32 with the parity of the number of bits that flip
+``start_parity_q``    P(``engine_block``). Loaded when an item is issued, from J0's
+                      block parity at a segment start and from ``issue_parity_q``
+                      otherwise, and with 0 for H
+====================  ================================================================
+
+J0's block parity is taken in the ``segment_start`` cycle, as J0 itself is
+taken from the packing register, and before the next block's word 0 can
+reload it. The increment of a counter c flips its t trailing ones and the
+next bit, or all 32 bits at the wrap to 0, so the parity of the flipped bits
+is the XOR of the 32 carries of c + 1 (the carry into bit k is the AND of bits
+0 to k-1, and into bit 0 it is 1). These carries are formed by a prefix chain
+of their own beside the adder.
+
+In every cycle in which an engine loads ``engine_block`` (its ``start_q``),
+P(``engine_block``) is compared with ``start_parity_q`` and a difference sets
+that engine's ``engine_check_q`` at the next edge. P(``engine_block``) is the
+XOR of the 16 byte parities that the load prediction already takes. An upset
+of any counter register or of either parity bit between two loads therefore
+shows at the next load, before that block's round 1.
 
 GHASH
 ~~~~~
@@ -424,61 +510,129 @@ The step parity alone cannot see an error in the operand, because a flipped
 digit bit changes the product and its prediction alike. The operand and H
 therefore have parity bits of their own:
 
-====================  ======================================================
-Register              Contents
-====================  ======================================================
-``subkey_parity_q``   h\ :sub:`0` to h\ :sub:`15`, computed from ``hash_subkey`` in the
-                      cycle H is loaded, cleared with H
-``product_parity_q``  P(step_result) as predicted above, written with
-                      ``product_q`` and cleared with it
-``operand_parity_q``  At a take, the block parity XOR the carry parity. The
-                      carry parity follows ``carry_value``: the predicted
-                      P(step_result) for a take in the last step of a block
-                      that is not the segment's last, ``product_parity_q``
-                      for a take while GHASH idles with the segment open, and
-                      0 otherwise. At a shift, its own value XOR P(digit).
-                      Written in the same cycles as ``operand_q`` and cleared
-                      with it
-block parity          P(``hash_block``), accumulated by the input unit from
-                      each word as it is popped (for the length block, from
-                      its two length fields), so it does not read the packing
-                      register
-====================  ======================================================
+=====================  ======================================================
+Register               Contents
+=====================  ======================================================
+``subkey_parity_q``    h\ :sub:`0` to h\ :sub:`15`, computed from ``hash_subkey`` in the
+                       cycle H is loaded, cleared with H
+``product_parity_q``   P(step_result) as predicted above, written with
+                       ``product_q`` and cleared with it
+``operand_parity_q``   At a take, the block parity XOR the carry parity. The
+                       carry parity follows ``carry_value``: the predicted
+                       P(step_result) for a take in the last step of a block
+                       that is not the segment's last, ``product_parity_q``
+                       for a take while GHASH idles with the segment open, and
+                       0 otherwise. At a shift, its own value XOR P(digit).
+                       Written in the same cycles as ``operand_q`` and cleared
+                       with it
+``block_parity_q``     P(``hash_block``), kept by the input unit from the words
+                       it pops into the packing register. Word 0 of a block
+                       loads it and words 1 to 3 are XORed in, counted by the
+                       packer's own word count, which the abort resets. Tag
+                       words never enter it. For the length block the parity
+                       of its two length fields is used instead
+=====================  ======================================================
 
-Every cycle P(``product_q``) is compared with ``product_parity_q``,
+``block_parity_q`` does not read the packing register, so an upset there
+between a word's pop and the block's take shows at the take. Because every
+block starts with a load, neither a tag word popped after the length block
+is taken nor a block cut short by ``cfg_rst_n`` can carry into the next
+segment's header block 0.
+
+While GHASH is live, P(``product_q``) is compared with ``product_parity_q``,
 P(``operand_q``) with ``operand_parity_q`` and P(``subkey_q``) with
-h\ :sub:`0`. Any difference sets ``ghash_check_q`` at the next edge. Like the
-engine's, it is clocked by the free-running ``core_clk``, because the GHASH
-clock gate closes after the last step of a segment when no block waits. The
-prediction is about ten XOR levels deep, far shorter than the step, and adds
-one load to each accumulator, digit and H bit, none to the step itself.
+h\ :sub:`0` every cycle. Any difference sets ``ghash_check_q`` at the next
+edge. Like the engine's, it is clocked by the free-running ``core_clk``,
+because the GHASH clock gate closes after the last step of a segment when no
+block waits. The prediction is about ten XOR levels deep, far shorter than
+the step, and adds one load to each accumulator, digit and H bit, none to the
+step itself.
 
 Tag comparison
 ~~~~~~~~~~~~~~
 
 The tag unit keeps complemented copies of both operands. ``digest_inverse_q``
-is loaded with the inverted digest when ``digest_q`` is, and
-``expected_inverse_q`` with the inverted ``tag_block`` XOR ``mask_q`` when
-``expected_q`` is. In the verdict cycle a second comparator registers
-``pass_inverse_q`` beside the base's ``verdict_pass_q``. A segment passes only
-when both find equality. When they disagree, the verdict is an alarm and not
-a tag failure. ``STATUS.TAG_FAIL`` is set only when both find a mismatch.
+is loaded with the inverted digest, and ``expected_inverse_q`` with the
+inverted output of the XOR that forms ``tag_block`` XOR ``mask_q`` for
+``expected_q``, through 128 inverters each. Sharing that XOR adds no common
+cause, since both copies already take the same ``mask_q`` and ``tag_block``. Each copy
+is loaded by an enable flip-flop of its own, ``digest_inverse_load_q`` beside
+GHASH's ``digest_valid_q`` and ``tag_inverse_load_q`` beside the input
+unit's ``tag_valid_q``, with the same inputs as those. One upset in a load
+enable therefore leaves at most one copy of an operand stale.
 
-A single-bit upset in any of the four operand registers, or in either result
-register, therefore leaves the verdict a failure or makes the results
-disagree, and can never pass a segment. The copies are complemented so that
-a fault forcing both copies of one operand to the same value cannot satisfy
-both comparisons.
+Each of the four operand registers also has a fresh flag
+(``digest_fresh_q``, ``expected_fresh_q``, ``digest_inverse_fresh_q``,
+``expected_inverse_fresh_q``). A flag is set by its own register's enable in
+the cycle that register loads, and is cleared at every verdict, at the abort
+and by the secret clear. ``verdict_pass_q`` needs equality and the flags of
+``digest_q`` and ``expected_q``, and ``pass_inverse_q`` equality and the flags
+of the two copies. A segment passes only when both results pass, which takes
+all four flags, so a register that was not loaded since the last verdict, or
+was cleared, can never pass a segment. A replayed J0 and tag with one missed
+load enable makes the results disagree.
+
+When the two results disagree, the verdict is an alarm and not a tag
+failure. ``STATUS.TAG_FAIL`` is set only when both find a mismatch. A
+single-bit upset in any of the four operand registers, their fresh flags and
+load enables, or either result register, therefore leaves the verdict a
+failure or makes the results disagree, and can never pass a segment. The
+copies are complemented so that a fault forcing both copies of one operand to
+the same value cannot satisfy both comparisons.
+
+Slot release
+~~~~~~~~~~~~
+
+A slot is released to the frame writer by its state and its pass flags. The
+state codes keep verified and sending at distance 2 from free, filling and
+complete, so no single upset turns a complete slot into a released one.
+``STATUS`` still reports the state by its number.
+
+=========  ======  ==================
+State      Code    ``STATUS.SLOT*``
+=========  ======  ==================
+free       0000    0
+filling    0001    1
+complete   0010    2
+verified   1100    3
+sending    1101    4
+=========  ======  ==================
+
+Each slot has ``passed_q``, set only from ``verdict_pass_q`` at that slot's
+verdict, and ``passed_inverse_q``, which is 1 until it is cleared only from
+``pass_inverse_q`` at the same verdict. Both return to their reset values
+when the slot is freed. The frame writer's beat select takes a beat of a
+slot only when its code is verified or sending, ``passed_q`` is 1 and
+``passed_inverse_q`` is 0. In the verdict cycle itself the two results stand
+in for the flags that they are about to write, and a complete code counts as
+verified, as in the base, so the first beat keeps its cycle. One upset of
+either result in that cycle makes them disagree, which is an alarm in the
+same cycle.
+
+``slot_check_q`` sets at the next edge when any slot holds a code that is
+not in the table, when the two pass flags of a slot that is not free hold the
+same value (a consistent pair is always one 0 and one 1), or when a verdict
+finds its slot without a received tag or in a state other than filling or
+complete. The last condition catches an upset of the verdict
+pointer at the next verdict. Until then a misdirected verdict cannot release
+anything, because the frame writer sends in order and waits at the slot that
+missed its verdict.
 
 Alarm and the verdict
 ~~~~~~~~~~~~~~~~~~~~~
 
-The alarm is the OR of the two ``engine_check_q``, ``ghash_check_q`` and a
-disagreement at a verdict. It is a rollback cause in the same cycle, beside
-the failed verdict. The slot unit frees every slot at the next edge, and the
-frame writer's beat select, which already masks beats with the rollback,
-takes no new beat in that cycle. A slot is therefore never released in or
-after a cycle in which the alarm is set.
+The alarm is the OR of the two ``engine_check_q``, ``ghash_check_q``,
+``slot_check_q`` and a disagreement at a verdict. It is a rollback cause in
+the same cycle, beside the failed verdict. The slot unit frees every slot at
+the next edge, and the frame writer's beat select, which already masks beats
+with the rollback, takes no new beat in that cycle. A slot is therefore never
+released in or after a cycle in which the alarm is set.
+
+The rollback is held as the OR of the rollback latch and the sticky cause
+bits (``ALARM``, ``TAG_FAIL``, ``HEADER_ERROR``, ``SW_ROLLBACK``), and
+``zeroize_req`` as the OR of its own latch and that hold. A single upset can
+then neither reopen ``cfg_ready`` nor lower ``zeroize_req`` before
+``core_rst_n``. ``STATUS.ROLLBACK`` reads the hold.
 
 The verdict does not wait for the checks, because every check on a
 segment's data has its result registered no later than that segment's
@@ -492,11 +646,19 @@ Cycle     Datapath                                    Checks
 a to a+7  Eight steps of the length block             Operand and H compared every cycle
 a+8       ``product_q`` holds the digest              Accumulator parity of the last step
           (``digest_valid``)                          compared
-a+9       ``digest_q`` and ``digest_inverse_q``       ``ghash_check_q`` holds the last step's
-          loaded, both comparisons made               result
-a+10      Verdict. The slot is released unless the    A disagreement is an alarm in this cycle
-          alarm is set
+a+9       ``digest_q``, ``digest_inverse_q`` and      ``ghash_check_q`` holds the last step's
+          their fresh flags loaded by their own       result
+          enables, both comparisons made with the
+          flags
+a+10      Verdict. The results write the slot's       A disagreement is an alarm in this cycle
+          pass flags and stand in for them, so the
+          slot is released unless the alarm is set
 a+11      First ``fw_valid`` of the segment           (none)
+e         ``start_q`` set, the engine takes the       P(``engine_block``) compared
+          counter block
+e+1       ``state_q`` holds the loaded block          ``engine_check_q`` holds the counter
+                                                      block's result
+e+14      Final round (``final_q`` is 1)              ``final_q`` compared with ``round_q`` = 14
 e+15      ``state_q`` holds the block                 Final round compared
 e+16      Block in the keystream buffer, earliest     ``engine_check_q`` holds the final
           staging write                               round's result
@@ -508,7 +670,46 @@ e+22      Earliest ``fw_valid`` of the segment        (none)
 The GHASH result of the last step comes one cycle before the verdict, the
 tag comparison in the verdict cycle, and the engine result six cycles before
 the segment's first beat can be offered. E(K, J0) and H are checked at e+16
-of their own blocks, long before any verdict that uses them.
+of their own blocks, long before any verdict that uses them. The slot check
+runs every cycle and its result enters the alarm one cycle after the upset.
+
+Checks in idle time
+~~~~~~~~~~~~~~~~~~~
+
+A check runs only while the value it guards is still to be used. An upset in
+a register that holds no work in flight therefore never sets the alarm, so a
+configured part can idle for hours without a zeroize from a single upset,
+while every detected fault in work for a segment still rolls it back.
+
+==============================  ===========================================================
+Check                           Runs
+==============================  ===========================================================
+Engine round, key expansion     While the engine is live: ``busy_q`` or ``final_seen_q``.
+and round control               ``final_seen_q`` is ``final_q`` delayed by one cycle on the
+                                free-running clock, so it covers the cycle in which the
+                                block waits in ``state_q`` to be taken
+Counter block                   In every cycle in which an engine loads it
+GHASH accumulator, operand      While GHASH is live: ``busy_q``, ``chain_q`` (a segment's
+and H                           partial hash waits for its next block) or
+                                ``digest_valid``
+Tag comparison                  At each verdict
+Slot state                      Always. The pass flags only of slots that are not free,
+                                since a free slot's flags are cleared every cycle
+==============================  ===========================================================
+
+The key and H keep their values between segments and are checked when a
+segment uses them. An upset of the key register or ``key_parity_q`` while
+the block idles is found at the next engine load, the E(K, J0) of the next
+segment, and an upset of H or ``subkey_parity_q`` in the first step of that
+segment's GHASH. Either sets the alarm, so that segment is rolled back before
+any of its beats and ``zeroize_req`` rises. Only ``core_rst_n`` clears it, and
+it reads the key again and recomputes H.
+
+The slot unit's state is read every cycle, so it is checked at all times. An
+upset into a code outside the table sets the alarm, and an upset that sets the
+rollback latch, ``zeroize_q`` or a sticky cause bit latches the rollback. These
+22 flip-flops (16 code bits and six in the rollback hold) are the only ones
+whose upset can raise ``zeroize_req`` while no segment is in flight.
 
 Budgets
 ~~~~~~~
@@ -520,26 +721,37 @@ Crossing of the last tag word, while GHASH
 finishes the last ciphertext block and takes
 the length block                               6       6
 Length block in GHASH (8 steps)                8       14
-Digest register and both comparisons
-(registered)                                   2       16
-First ``fw_valid``                             1       17
+Digest register with its copy and fresh
+flags, both comparisons (registered)           2       16
+First ``fw_valid``, the results standing in
+for the new pass flags                         1       17
 Added by the checks                            0       17
 =============================================  ======  ===========
 
 The verdict limit stays 22 cycles, with a margin of 5. The 17 is the base's
 measure (workload run of the mutant check on commit 2dfc573). The final
-revision's own workload run must confirm it. The checks never stall the
-input unit, the engines or GHASH, so the throughput is the base's (16.001
-bits a cycle in the same run) against the limit of 15.84.
+revision's own workload run must confirm it. None of the changes adds a
+register stage between the length block and the first beat: the fresh flags
+and the separate enables load in the digest's own cycle, and the pass flags
+are bypassed in the verdict cycle. The checks never stall the input unit, the
+engines or GHASH, so the throughput is the base's (16.001 bits a cycle in
+the same run) against the limit of 15.84.
 
-Two paths grow. The prediction in each engine is described above. The path
+Three paths grow. The prediction in each engine is described above. The path
 from the tag unit's result registers to the frame writer's output flops gains
-one AND for the two results, and the alarm OR enters the rollback causes
-beside the failed verdict at the same depth. That path already has about ten
-logic levels and has not yet been timed on a layout.
+one AND for the two results and about two levels for the pass flags and
+their bypass, and the alarm OR enters the rollback causes beside the failed
+verdict at the same depth. That path already has about ten logic levels and
+has not yet been timed on a layout. The counter's increment parity is a
+32-bit prefix chain and XOR tree beside the adder, ending at
+``issue_parity_q``.
 
 Coverage
 ~~~~~~~~
+
+The Detected column counts only single-bit errors at a register or at a gate
+output. A fault on a net that fans out to several bits can give an
+even-weight error, which a parity does not see.
 
 .. list-table::
    :header-rows: 1
@@ -547,78 +759,121 @@ Coverage
 
    * - Detected
      - Not detected
-   * - Every odd-weight error within a byte of an engine's ``state_q`` or
-       ``expansion_q``, in the cycle after it appears.
-     - Even-weight errors within one byte of an engine register.
-   * - Odd-weight errors that arise after the S-box outputs, in ShiftRows,
-       MixColumns, AddRoundKey, the load select and the key-schedule XORs.
+   * - A single-bit error in an engine's ``state_q``, bytes 16 to 31 of
+       ``expansion_q`` or the predicted parities, while the engine is live,
+       in the cycle after it appears. Bytes 0 to 15 of ``expansion_q`` one
+       cycle later, through the bytes they produce.
+     - Even-weight errors within one byte of an engine register, and across
+       all 128 bits of a GHASH register, since each has one parity bit.
+   * - A single-bit error at a gate output after the S-box outputs (in
+       MixColumns, AddRoundKey and the load select) or in the key-schedule
+       XORs that changes one bit of the next state or key expansion.
+     - Gate faults that change an even number of bits of a byte. Losing the
+       0x1b fold of one xtime branch changes the byte by 0x1b (with t = 0x9c,
+       for example), so the parity holds and a keystream byte is wrong under
+       a passing tag.
+   * - A single-bit upset of ``round_q``, ``round_inverse_q``, ``final_q`` or
+       ``busy_q`` while the engine is live.
      - Errors inside the round and key-schedule S-boxes, which the prediction
-       taps.
-   * - A single-bit upset of the key register, at the next engine load.
-     - Faults in the round control (``round_q``, ``final_q``, ``busy_q``,
-       start and cancel) and the round constant, which steer the datapath and
-       the prediction alike. Setting ``final_q`` early writes a block of fewer
-       rounds as plaintext under a passing tag.
-   * - Odd-weight errors in the GHASH accumulator, operand or H, and in a
-       step's H x\ :sup:`k` terms or reduction, in the cycle after.
-     - Even-weight errors across all 128 bits of a GHASH register, since
-       each has one parity bit.
-   * - A single-bit upset in any of the four tag operand registers or the
-       two result registers.
-     - The counter block, J0, the mask ``mask_q`` and the received tag before
-       the copies are made, ``fuse_data`` and the fuse read control. These
-       give a consistent wrong value, which fails the tag or, for the counter,
-       gives a wrong keystream under a passing tag.
-   * -
-     - The keystream buffer, the plaintext register, the staging SRAMs and the
-       frame writer.
-   * -
-     - The release control. A single-bit upset of a slot state turns
-       complete (2) into verified (3), or filling (1) into verified, and a
-       flip of ``passed_q`` or the verdict pointer releases a slot without a
-       passing verdict. Beats of an unverified segment are then offered until
-       its failing verdict rolls back, about seven beats for a forged
-       segment.
-   * -
-     - The check registers, the alarm OR and the sticky alarm bit themselves.
+       taps, and in the round constant decode, start and cancel, which steer
+       the datapath and the prediction alike.
+   * - A single-bit upset of the key register or ``key_parity_q``, at the
+       next engine load.
+     - In GHASH, nets that fan out to several bits of a step. An H bit after
+       its parity tap enters up to 16 shifted terms (H bit 5 with digit bits
+       0 and 3 set gives the error 0x120), a digit bit enters up to 128, and
+       a reduction input flips four bits. The digest is then wrong and the
+       tag fails.
+   * - A single-bit upset of ``j0_high_q``, ``issue_counter_q``,
+       ``start_counter_q``, ``issue_parity_q`` or ``start_parity_q``, at the
+       next engine load.
+     - Even-weight errors of the counter increment. J0 before the input
+       unit pops it, the mask ``mask_q``, the received tag before the copies
+       are made, ``fuse_data`` and the fuse read control. These give a
+       consistent wrong value, which fails the tag.
+   * - A single-bit error in ``product_q``, ``operand_q``, ``subkey_q``, the
+       block parity or the GHASH parity registers while GHASH is live, and
+       at a gate output that changes one bit of ``step_result``, in the
+       cycle after.
+     - The keystream buffer, the plaintext register, the staging SRAMs and
+       the frame writer.
+   * - A single-bit upset in any of the four tag operand registers, their
+       fresh flags and load enables, or the two result registers.
+     - An upset of a free slot's code into filling or complete. No beat is
+       offered, since its pass flags stay clear, but allocation stops at that
+       slot until ``core_rst_n``.
+   * - A single-bit upset of a slot's code, of the pass flags of a slot that
+       is not free, or of the verdict pointer (at the next verdict). No beat
+       of the segment is offered.
+     - An upset that sets the scan lock, which holds ``zeroize_req`` at 0 and
+       the port closed until ``core_rst_n``.
+   * - A single-bit upset of the rollback latch, ``zeroize_q`` or a sticky
+       cause bit after a rollback. The rollback and ``zeroize_req`` stay.
+     - The check result registers and the alarm OR themselves.
 
-With a valid segment, a single-bit flip in an engine or GHASH register of
-the Detected column sets ``STATUS.ALARM`` in the cycle after the flip (the key
-register at the next engine load). A flip in a tag operand register between
-its load and the verdict, or in a result register in the verdict cycle, sets
-it at the verdict. When the flip hits work for the segment (its keystream,
-its E(K, J0), its hash or its tag comparison), no beat of the segment is
-offered. Without
-injected faults the alarm never sets. The fault-injection simulation checks
-both rules.
+With a valid segment, a single-bit flip in a register of the Detected column
+sets ``STATUS.ALARM`` in the cycle after the flip, or at the time the column
+gives. A flip in a tag operand register between its load and the verdict, or
+in a result register in the verdict cycle, sets it at the verdict. When the
+flip hits work for the segment (its counter blocks, its keystream, its
+E(K, J0), its hash, its tag comparison or its slot), no beat of the segment
+is offered. Without injected faults the alarm never sets. The fault-injection
+simulation checks both rules, and records the gate faults of the Not detected
+column (xtime fold nets, H and digit nets after their taps, reduction inputs)
+as expected misses.
 
 Size
 ~~~~
 
 These are estimates for the first synthesis of the final revision to
-measure. Areas use 52.6 um2 a flip-flop (``sg13g2_dfrbp_1``) and about 13.5
-um2 for the other cells, which are mostly XOR gates.
+measure. The base's 738,559 um2 is the flow's synthesized standard-cell area
+of the base RTL at its freeze (commit 4586b66, run record Base RTL freeze:
+outline and placement), with synthesis buffers left out. It is taken before
+scan insertion, which the flow makes after synthesis, and the estimate is
+made on the same side. A flip-flop is priced as ``sg13g2_dfrbpq_1`` (49.0
+um2), the flip-flop that the flow's synthesis uses for the base's registers,
+an inverter as ``sg13g2_inv_1`` (5.4 um2), and the other cells at about 13.5
+um2, since most of them are XOR gates.
 
-==============================  =====  ===========  ============
-Item                            Flops  Other cells  Area (um2)
-==============================  =====  ===========  ============
-Engine parity, two engines      98     1,460        24,900
-Counter block and key parity    32     180          4,100
-GHASH parity                    23     600          9,300
-Tag copies and comparison       257    175          15,900
-Alarm                           1      10           200
-Total                           411    2,425        54,400
-==============================  =====  ===========  ============
+=====================================  =====  ===========  ============
+Item                                   Flops  Other cells  Area (um2)
+=====================================  =====  ===========  ============
+Engine parity, two engines             98     1,194        20,920
+Round control and live flags, two      10     70           1,306
+engines
+Counter block and key parity           34     270          5,311
+GHASH parity                           23     606          9,308
+Tag copies, comparison, fresh flags    263    441          16,775
+and enables
+Slot codes, pass flags and check       9      84           1,510
+Alarm and rollback hold                1      14           238
+Total                                  438    2,679        55,368
+=====================================  =====  ===========  ============
 
-That is 7.4% of the base's 738,559 um2, within the 8% (59,085 um2) that the
-outline is sized for, and about 5% of its cells. The 411 flip-flops join the
-thirteen ``core_clk`` chains, which stay at most 500 flip-flops each.
+The engine row compares 32 bytes an engine rather than 48, since bytes 0 to
+15 of the key expansion are not compared, which saves about 266 cells. The
+tag row holds the 256 inverters that form both complemented copies, and the
+round and slot rows two inverters for each of the twelve flip-flops that reset
+to 1 (``round_inverse_q``, ``passed_inverse_q``), because the flow's
+synthesis has no flip-flop with an asynchronous set.
+
+That is 7.5% of the base's 738,559 um2, within the 8% (59,085 um2) that the
+outline is sized for, and about 3,100 cells, 5.7% of its 54,467. If synthesis
+builds the expected copy's inputs as XNOR gates (``sg13g2_xnor2_1``, 14.5 um2)
+instead of inverters after the shared XOR, the total is 56,500 um2 (7.7%).
+Scan insertion later swaps each flip-flop for ``sg13g2_sdfrbpq_1``, 14.5 um2
+more, in both revisions alike. For the 438 added flip-flops that is about
+6,400 um2, which stays outside both sides of the comparison. The 438
+flip-flops join the thirteen ``core_clk`` chains, which stay at most 500
+flip-flops each.
 
 Scan and clears
 ~~~~~~~~~~~~~~~
 
-Every new register is reset by ``core_rst_n``. The predicted parities are
-cleared with the registers they follow. ``key_parity_q``,
+Every new register is reset by ``core_rst_n``, ``round_inverse_q`` and
+``passed_inverse_q`` to all ones and the others to 0. The predicted parities
+and ``round_inverse_q`` are cleared with the registers they follow, and the
+fresh flags with the tag unit's registers. ``key_parity_q``,
 ``subkey_parity_q``, ``expansion_parity_q``, ``digest_inverse_q`` and
 ``expected_inverse_q`` hold parities of the key, H and round keys, or E(K, J0)
 in the expected tag, so the scan-entry clear clears them too. The scan-shift
