@@ -123,3 +123,4 @@ pin-watch:
 
 pin-watch-netlist:
 	tests/pinwatch/run.sh $(NETLIST)
+include eco/final.mk
