@@ -298,13 +298,13 @@ of any row has run yet, and the final revision's RTL is not written.
      - A model check of the identity on random operands, and fault injection on the GHASH accumulator and step inputs.
    * - Writing the RTL: with the engine checks live while ``busy_q`` is set or one cycle after ``final_q``, a ``busy_q`` forced to 0 in round 5 of a segment's block turns the checks off. The segment hangs with 3 of its 6 verdicts and no zeroize.
      - serious
-     - The engine checks are live while ``busy_q`` was set in the cycle before or ``final_q`` is set, so a dropped ``busy_q`` is itself checked (in eco/final.patch; the specification is still to be updated).
+     - The engine checks are live while ``busy_q`` was set in the cycle before or ``final_q`` is set, so a dropped ``busy_q`` is itself checked (in eco/final.patch and the specification).
      - A probe on the patched RTL forcing ``busy_q`` to 0 in round 5: the alarm and rollback follow within 2 cycles and no beat of the segment is offered. The project's fault-injection simulation is not written yet.
    * - Writing the RTL: after a rollback every slot is free, but GHASH and the tag unit are not flushed, so a verdict can still come out and the check of a verdict on a slot with no tag would set ``ALARM`` with no fault.
      - moderate
-     - The verdict check stops once the rollback is latched (in eco/final.patch; found by reasoning, not tested without the change).
+     - The verdict check stops once the rollback is latched (in eco/final.patch and the specification; found by reasoning, not tested without the change).
      - Bench runs with a rollback during a verdict (``tagfail``, ``ahb``) with ``STATUS.ALARM`` never set.
    * - The specification says that only 22 flip-flops can raise ``zeroize_req`` while idle. An idle upset of an engine's ``busy_q`` or ``final_q``, or of any check result register, raises it too, and so do ``verdict_valid_q``, the sequencer's ``header_error_q`` and the rollback request pulse in the base.
      - minor
-     - The statement is to be corrected in the specification.
+     - The specification now lists every such flip-flop.
      - None needed beyond the correction.

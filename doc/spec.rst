@@ -684,15 +684,19 @@ while every detected fault in work for a segment still rolls it back.
 ==============================  ===========================================================
 Check                           Runs
 ==============================  ===========================================================
-Engine round, key expansion     While the engine is live: ``busy_q`` or ``final_seen_q``.
-and round control               ``final_seen_q`` is ``final_q`` delayed by one cycle on the
+Engine round, key expansion     While the engine is live: ``busy_seen_q`` or ``final_q``.
+and round control               ``busy_seen_q`` is ``busy_q`` delayed by one cycle on the
                                 free-running clock, so it covers the cycle in which the
-                                block waits in ``state_q`` to be taken
+                                block waits in ``state_q`` to be taken and a ``busy_q``
+                                that falls in mid-block, and ``final_q`` covers a final
+                                flag raised on an idle engine
 Counter block                   In every cycle in which an engine loads it
 GHASH accumulator, operand      While GHASH is live: ``busy_q``, ``chain_q`` (a segment's
 and H                           partial hash waits for its next block) or
                                 ``digest_valid``
-Tag comparison                  At each verdict
+Tag comparison                  At each verdict, until a rollback is latched. GHASH and
+                                the tag unit are not flushed by a rollback, so a verdict
+                                can still come out after it, on a slot that is free
 Slot state                      Always. The pass flags only of slots that are not free,
                                 since a free slot's flags are cleared every cycle
 ==============================  ===========================================================
@@ -707,9 +711,12 @@ it reads the key again and recomputes H.
 
 The slot unit's state is read every cycle, so it is checked at all times. An
 upset into a code outside the table sets the alarm, and an upset that sets the
-rollback latch, ``zeroize_q`` or a sticky cause bit latches the rollback. These
-22 flip-flops (16 code bits and six in the rollback hold) are the only ones
-whose upset can raise ``zeroize_req`` while no segment is in flight.
+rollback latch, ``zeroize_q`` or a sticky cause bit latches the rollback.
+While no segment is in flight, an upset can also raise ``zeroize_req``
+through an engine's ``busy_q`` or ``final_q``, which would corrupt the next
+keystream, through any check result register, and, as in the base, through
+``verdict_valid_q``, the input sequencer's ``header_error_q`` and the
+rollback request pulse.
 
 Budgets
 ~~~~~~~
