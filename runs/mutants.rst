@@ -552,3 +552,17 @@ Weaknesses of this record
 - The before-and-after pair comes from an uncommitted state of the RTL. Only
   the last column and the timing on 50a69d5 come from committed RTL.
 - The gate-level check was not run.
+
+Planted faults
+--------------
+
+Two faults of the project's own stand in ``signoff/brume.toml``, so that
+the sign-off plants each in a copy of the project and sees its check fail:
+``tests/faults/fw_data_kept_idle.patch`` keeps the frame writer's output
+data when no verified beat is offered and must fail the bench, and
+``tests/faults/sram_enable_in_test.patch`` ungates the frame-address SRAM
+enable in test mode and must make ``make pin-watch`` print
+``pinwatch: FAIL``. ``signoff run signoff/brume.toml --only faults`` on
+commit ead9f6f with these entries read ``PASS faults 2 of 2 items passed,
+133 s``. A first try that looked for the text ``SRAM reads in test mode``
+failed, because the clean run prints that text too, with a count of 0.

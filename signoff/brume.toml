@@ -39,3 +39,13 @@ top = "brume_tb"
 files = ["tb/brume_tb_fuse_bank.sv", "tb/brume_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=framecount"]
+
+# Faults planted in a copy of the project, each caught by a check of its own
+[[fault]]
+patch = "tests/faults/fw_data_kept_idle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_enable_in_test.patch"
+command = "make pin-watch"
+says = "pinwatch: FAIL"
