@@ -4,6 +4,13 @@ source flow/setup.tcl
 
 set ::clock_tree_built 1
 load_stage route {slow fast}
+
+# Drop the pin-field padding from here on
+# Antenna repair puts its diodes beside the gates that it protects, inside the padding, and check_placement then
+# stops on the padding: on the RTL of commit 50a69d5 the route stage ended with DPL-0011 at 40 pin-field buffers
+# after a detailed route of 7,475 s. The sites that the padding kept free up to the global route are left to the
+# router and to the ECOs' own room-making.
+set_placement_padding -instances [get_cells field_buffer*] -left 0 -right 0
 set block [ord::get_db_block]
 file mkdir $build/reports
 set summary [open $build/reports/eco.txt w]

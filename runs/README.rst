@@ -96,6 +96,7 @@ trim_eco, 0eb5252           sign-off    +0.156    0.000     +0.083     -        
 pin_fields, 50a69d5         placement   -0.36     -         -0.39      -         -      -
 pin_fields, 50a69d5         global rt.  +0.009    0.000     +0.050     0         -      n/a
 pin_fields, 50a69d5         final grt   +0.006    0.000     +0.050     0         -      n/a
+pin_fields, 50a69d5         detail rt.  -         -         -          -         569    -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -139,8 +140,10 @@ check read 0.099 ns on commit b6531c0, 0.139 ns on commit bf7a377 and
 The rows of pin_fields (pin_fields.rst) run the RTL of commit 50a69d5 with
 the pin-field buffers of commit df1b3dd and the tree stage of commit
 52ba131. Their placement row has ideal clocks and the slow corner alone,
-from a probe of the placed database, and their global route row is the
-stage's own report.
+from a probe of the placed database, their global route rows are the
+stages' own reports, and their detailed route row counts the router's
+violations after its main passes, since the stage stopped in its antenna
+repair (DPL-0011).
 
 The row of clock_balance_trial records skew only (0.660 ns to 0.301 ns
 at slow), from the tree stage's own report. The tree row of

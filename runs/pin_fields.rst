@@ -102,12 +102,33 @@ the enable of ``staging.write_gate.gate`` through the timer. Commit 52ba131
 makes the placement estimate again before that repair, and the stage then
 ran to its end.
 
+Detailed route
+--------------
+
+The detailed route of this layout ran its five iterations in about 2 hours
+at 14 threads, partly beside CI, and its main passes left 569 violations,
+with 170 nets over the antenna rules, where the route of commit a9e15f6 left
+258 and 167 (runs/clock_trunk_flow.rst). The stage then stopped in its
+antenna repair::
+
+    flow: detailed route left 569 violations
+    flow: 170 nets break the antenna rules after routing
+    [WARNING DPL-0011] Padding check failed (40).
+    [ERROR DPL-0033] detailed placement checks failed.
+    flow: route took 7475 s, exit status 1
+
+``repair_antennas`` put its diodes beside the gates that it protects, many
+of them at the inputs of pin-field buffers, which end the far wires, and
+inside their padding, so that ``check_placement`` failed on 40 of those
+buffers. The padding is meant to keep room through placement and global
+route. From the detailed route on, each stage now drops it after loading
+(route_detail.tcl, eco.tcl, eco_route.tcl and eco_trim.tcl, in the
+commit that carries this record). The route has to run again, and has not.
+
 Not yet run
 -----------
 
-With no overflow and setup at +0.006 ns on the final global route, the
-detailed route was started. The detailed route, ECOs and sign-off of this
-layout have not finished, so whether the slew and capacitance misses are gone at
+The detailed route, ECOs and sign-off of this layout have not finished, so whether the slew and capacitance misses are gone at
 sign-off, at slow and at typical, is not shown yet. The rule that keeps
 the nets across SRAM rows from buffering in the ECOs stays, with the run of
 commit 9fa4c87 as its reason (runs/eco_rows.rst); with the field
