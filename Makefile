@@ -29,9 +29,9 @@ reset-x:
 # Run the short test suite of CI
 test: model-test reset-x mutants scan-pulse pin-watch flow-place early check-floorplan
 
-# Build the layout and run the project's own checks and every sign-off check
+# Build both revisions' layouts and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after
-# another beside the sign-off run, and their log is printed after it. The clock check runs after sign-off, on its
+# another beside the sign-off runs, and their log is printed after them. The clock check runs after sign-off, on its
 # extraction: beside it, it could only estimate from the global route, which on commit c850072 read 0.407 ns of
 # skew at slow where the extraction gave 1.013 ns.
 SIGNOFF_OWN_CHECKS = reset-x check-floorplan check-topmetal2 scan-shift scan-pulse pin-watch pin-watch-netlist
@@ -41,22 +41,39 @@ SIGNOFF_SPEF = build/signoff/brume/parasitics
 SIGNOFF_ARGS ?=
 # Cores that the sign-off run may use for its checks side by side
 SIGNOFF_JOBS ?= 8
+# Revisions that make signoff builds and signs off
+SIGNOFF_REVISIONS ?= base final
 
-signoff: flow-gds
+signoff: $(if $(filter base,$(SIGNOFF_REVISIONS)),flow-gds) $(if $(filter final,$(SIGNOFF_REVISIONS)),final-gds)
 	@mkdir -p $(dir $(SIGNOFF_OWN_LOG))
 	@status=0; \
 	( own=0; \
-	  for check in $(SIGNOFF_OWN_CHECKS); do \
+	  for check in $(if $(filter base,$(SIGNOFF_REVISIONS)),$(SIGNOFF_OWN_CHECKS)) \
+	    $(if $(filter final,$(SIGNOFF_REVISIONS)),$(FINAL_OWN_CHECKS)); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; own=1; }; \
 	  done; \
 	  exit $$own ) > $(SIGNOFF_OWN_LOG) 2>&1 & own_pid=$$!; \
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  case $$revision in \
+	    base) signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1 ;; \
+	    final) signoff run $(FINAL_CONFIG) -D flow=$(FINAL_FLOW) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) \
+	      $(SIGNOFF_ARGS) || status=1 ;; \
+	    *) echo "signoff: unknown revision $$revision"; status=1 ;; \
+	  esac; \
+	done; \
 	wait $$own_pid || status=1; \
-	echo "signoff: check-clock" >> $(SIGNOFF_OWN_LOG); \
-	$(MAKE) --no-print-directory check-clock SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-	  SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef >> $(SIGNOFF_OWN_LOG) 2>&1 || \
-	  { echo "signoff: check-clock FAILED" >> $(SIGNOFF_OWN_LOG); status=1; }; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "signoff: check-clock of the $$revision revision" >> $(SIGNOFF_OWN_LOG); \
+	  if [ $$revision = base ]; then \
+	    args="SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef"; \
+	  else \
+	    args="ODB=$(FINAL_FLOW)/final.odb CHECK_BUILD=build/clockir_final \
+	      SPEF_SLOW=$(FINAL_SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(FINAL_SIGNOFF_SPEF)/fast_1p32V_m40C.spef"; \
+	  fi; \
+	  $(MAKE) --no-print-directory check-clock $$args >> $(SIGNOFF_OWN_LOG) 2>&1 || \
+	    { echo "signoff: check-clock of the $$revision revision FAILED" >> $(SIGNOFF_OWN_LOG); status=1; }; \
+	done; \
 	cat $(SIGNOFF_OWN_LOG); \
 	grep '^signoff: ' $(SIGNOFF_OWN_LOG); \
 	echo "signoff: own checks and sign-off ended with status $$status"; \

@@ -1,9 +1,12 @@
-# Final revision RTL
+# Final revision RTL and layout
 
 FINAL_BUILD ?= build/final
 FINAL_PATCH = eco/final.patch
+FINAL_CONFIG = signoff/brume_final.toml
+FINAL_ROOT = $(FINAL_BUILD)/root
+FINAL_FLOW = $(abspath $(FINAL_BUILD))/flow
 
-.PHONY: final-rtl
+.PHONY: final-rtl final-root final-place final-grt final-gds pin-compare
 
 # Patch a copy of the frozen base RTL
 # --fuzz=0 turns any fuzzy hunk into a reject, and a reject fails the target.
@@ -15,3 +18,53 @@ final-rtl:
 	@echo "final: applying $(FINAL_PATCH)"
 	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(FINAL_BUILD) < $(FINAL_PATCH)
 	@echo "final: patched RTL in $(FINAL_BUILD)/rtl"
+
+# Give the flow a root whose rtl is the patched copy
+# The flow reads rtl/, flow/, constraints/, scripts/ and signoff/ from its working folder, so the final revision runs the
+# base's scripts unchanged from a folder in which only rtl/ differs.
+final-root: final-rtl
+	@mkdir -p $(FINAL_ROOT)
+	@ln -sfn ../rtl $(FINAL_ROOT)/rtl
+	@for folder in flow constraints scripts signoff; do ln -sfn $(CURDIR)/$$folder $(FINAL_ROOT)/$$folder; done
+	@echo "final: flow root $(FINAL_ROOT)"
+
+# Run the flow on the final revision in the base's outline
+# The floorplan copies the outline, rows, macro places and pins from the base's floorplan database, so the two
+# revisions can be laid out side by side; the power grid is built by the base's script on that floorplan.
+FINAL_MAKE = $(MAKE) --no-print-directory -C $(FINAL_ROOT) -f $(CURDIR)/flow/flow.mk SHELL=/bin/bash \
+	FLOW_BUILD=$(FINAL_FLOW) FLOW_FLOORPLAN_SCRIPT=flow/floorplan_final.tcl \
+	FLOW_FLOORPLAN_START=$(abspath $(FLOW_FLOORPLAN_ODB))
+
+final-place: final-root $(FLOW_FLOORPLAN_ODB)
+	$(FINAL_MAKE) flow-place
+
+final-grt: final-root $(FLOW_FLOORPLAN_ODB)
+	$(FINAL_MAKE) flow-grt-final
+
+final-gds: final-root $(FLOW_FLOORPLAN_ODB)
+	$(FINAL_MAKE) flow-gds
+
+# Compare the pins of both revisions' layouts
+pin-compare: $(FLOW_FINAL_ODB)
+	PINS_BASE=$(FLOW_FINAL_ODB) PINS_FINAL=$(FINAL_FLOW)/final.odb \
+	  openroad -threads 1 -no_init -no_splash -exit scripts/compare_pins.tcl
+
+# Own checks of the final revision's layout
+# The base's checks run on the final revision's database, netlist and GDS; the floorplan check measures the final
+# revision as placed.
+FINAL_SIGNOFF_SPEF = build/signoff/brume_final/parasitics
+FINAL_OWN_CHECKS = final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist pin-compare
+
+.PHONY: final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist
+
+final-check-floorplan: final-root
+	$(FINAL_MAKE) check-floorplan CHECK_REVISION=final
+
+final-check-topmetal2:
+	$(MAKE) --no-print-directory check-topmetal2 GDS=$(FINAL_FLOW)/final.gds
+
+final-scan-shift:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_FLOW)/final.v
+
+final-pin-watch-netlist:
+	$(MAKE) --no-print-directory pin-watch-netlist NETLIST=$(FINAL_FLOW)/final.v

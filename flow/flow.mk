@@ -18,7 +18,8 @@ FLOW_PLACED_ODB = $(FLOW_BUILD)/place.odb
 FLOW_PLACE_REPORT = $(FLOW_BUILD)/reports/place.txt
 FLOW_PLACE_PICTURE = $(FLOW_BUILD)/reports/place.png
 FLOW_TRIAL ?=
-FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST)
+FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST) \
+	FLOW_FLOORPLAN_START=$(FLOW_FLOORPLAN_START)
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-report check-floorplan \
 	flow-cell-count flow-clean flow-always
@@ -58,11 +59,15 @@ $(FLOW_SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,yosys -q -l $(FLOW_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
 
 # Floorplan, macros and pins
-$(FLOW_BUILD)/floorplan.inputs: $(FLOW_SYNTH_NETLIST) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+# A revision built in another's outline names the other's floorplan database as its start and a script that copies
+# from it.
+FLOW_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOW_FLOORPLAN_START ?=
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_SYNTH_NETLIST) $(FLOW_FLOORPLAN_START) flow-always
+	$(call flow_inputs,$(filter-out flow-always,$^) $(FLOW_FLOORPLAN_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
 
 $(FLOW_FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.inputs
-	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) $(FLOW_FLOORPLAN_SCRIPT))
 
 # Scan flops
 $(FLOW_BUILD)/scan.inputs: $(FLOW_FLOORPLAN_ODB) flow-always

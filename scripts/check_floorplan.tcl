@@ -10,6 +10,23 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set failures 0
 
+# Set the revision's bounds
+# The final revision holds its added logic already, so its regions are measured as placed and its utilization
+# against the specification's starting utilization of 54%.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+switch $revision {
+  base {}
+  final {
+    set utilization_max 0.54
+    set final_area_growth 1.0
+  }
+  default {
+    puts "check: FAIL unknown revision $revision"
+    exit 1
+  }
+}
+puts "check: $revision revision, utilization [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%, region area grown by [expr {$final_area_growth}]"
+
 # Read open items
 # A failing item whose key has a row in signoff/pending is printed and counted as pending, not as a failure. Keys
 # with a colon are the sign-off command's and are left to it.
