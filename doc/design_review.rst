@@ -204,9 +204,14 @@ changed the RTL after the freeze or the project's records.
      - moderate
      - The bound is to be restated from the final revision's global route
        in this outline with zero overflow and timing nearly met.
-     - Open: no run of the final revision has been made, so the bound is
-       not yet restated and the floorplan check's region density stays
-       pending.
+     - The final revision's first placement in the base's outline reached
+       77.1% in the east column, and its global route had no overflow and
+       -0.050 ns of setup slack at slow (flow of commit 1329310). The
+       specification now bounds every region at 78%, and the floorplan
+       check measures both revisions as placed against it: base 73.4% and
+       final 77.1% at most. The pending row is gone. The detailed route of
+       the final revision has not run, so the bound rests on the global
+       route alone.
    * - The README reads as a run-by-run history.
      - minor
      - The README gives the design, one picture, the targets with the run

@@ -159,6 +159,17 @@ frame writer, with their pins facing a shared channel. The engines, GHASH and
 the tag unit fill the north band beside the AHB control. The input unit and
 the key loader fill the west column above the keep-out.
 
+No placement region may hold more than 78% of its row area in standard
+cells. The regions are the west and east columns, the two bank channels,
+the north band, the band under the frame-address block and its channel. The
+bound is the densest region of the final revision's first placement in this
+outline (the east column at 77.1%, north band 74.5%, west column 69.6%),
+whose global route had no overflow and met hold, with a worst setup slack of
+-0.050 ns at the slow corner before the routed ECOs (flow of commit 1329310
+on the RTL of commit 50a69d5 with the final revision's patch). A region over
+that density has not been shown to route. The base, placed in the same
+outline, reaches 73.4% in the east column.
+
 The keep-out in the south-west corner holds the fuse bank and its
 programming supply. It is blocked for cells and for every routing layer and
 strap of the block. The fuse pins sit on the west edge directly above it.

@@ -11,21 +11,22 @@ set dbu [expr {double([$block getDefUnits])}]
 set failures 0
 
 # Set the revision's bounds
-# The final revision holds its added logic already, so its regions are measured as placed and its utilization
-# against the specification's starting utilization of 54%.
+# Both revisions are placed, so each region is measured as placed against the specification's bound of 78%, the
+# densest region of the final revision's first global route with no overflow. The final revision's utilization is
+# held to the specification's start of 54%.
+set region_density_limit 0.78
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 switch $revision {
   base {}
   final {
     set utilization_max 0.54
-    set final_area_growth 1.0
   }
   default {
     puts "check: FAIL unknown revision $revision"
     exit 1
   }
 }
-puts "check: $revision revision, utilization [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%, region area grown by [expr {$final_area_growth}]"
+puts "check: $revision revision, utilization [expr {100 * $utilization_min}] to [expr {100 * $utilization_max}]%, regions up to [expr {100 * $region_density_limit}]%"
 
 # Read open items
 # A failing item whose key has a row in signoff/pending is printed and counted as pending, not as a failure. Keys
@@ -133,18 +134,20 @@ if {![file exists $stat_file]} {
   }
 }
 
-# Density by region with the final revision's area
+# Density by region
 set dense {}
+set densities {}
 foreach {name density} [region_densities] {
-  set final [expr {$density * $final_area_growth}]
-  if {$final > $region_density_limit} {
-    lappend dense [format "%s %.1f%%" $name [expr {100 * $final}]]
+  lappend densities [format "%s %.1f%%" $name [expr {100 * $density}]]
+  if {$density > $region_density_limit} {
+    lappend dense [format "%s %.1f%%" $name [expr {100 * $density}]]
   }
 }
+puts "check: regions [join $densities {, }]"
 if {[llength $dense]} {
-  fail brume_region_density "regions over [expr {100 * $region_density_limit}]% with the final revision's area: [join $dense {, }]"
+  fail brume_region_density "regions over [expr {100 * $region_density_limit}]%: [join $dense {, }]"
 } else {
-  pass brume_region_density "every region under [expr {100 * $region_density_limit}]% with the final revision's area"
+  pass brume_region_density "every region under [expr {100 * $region_density_limit}]%"
 }
 
 # Keep-out
