@@ -141,3 +141,4 @@ pin-watch:
 pin-watch-netlist:
 	tests/pinwatch/run.sh $(NETLIST)
 include eco/final.mk
+include flow/handoff.mk
