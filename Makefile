@@ -142,3 +142,4 @@ pin-watch-netlist:
 	tests/pinwatch/run.sh $(NETLIST)
 include eco/final.mk
 include flow/handoff.mk
+include tests/faultinject/faultinject.mk

@@ -53,9 +53,11 @@ pin-compare: $(FLOW_FINAL_ODB)
 # The base's checks run on the final revision's database, netlist and GDS; the floorplan check measures the final
 # revision as placed.
 FINAL_SIGNOFF_SPEF = build/signoff/brume_final/parasitics
-FINAL_OWN_CHECKS = final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist pin-compare
+FINAL_OWN_CHECKS = final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist pin-compare \
+	final-fault-inject final-fault-inject-netlist
 
-.PHONY: final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist
+.PHONY: final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist final-fault-inject \
+	final-fault-inject-netlist
 
 final-check-floorplan: final-root
 	$(FINAL_MAKE) check-floorplan CHECK_REVISION=final
@@ -68,3 +70,14 @@ final-scan-shift:
 
 final-pin-watch-netlist:
 	$(MAKE) --no-print-directory pin-watch-netlist NETLIST=$(FINAL_FLOW)/final.v
+
+# Fault injection on the final RTL and the final revision's routed netlist
+# The injections patch their own copy of the RTL, since the sign-off of the final revision reads build/final/rtl
+# while the own checks run beside it.
+FAULTINJECT_FINAL_BUILD = build/faultinject/final
+
+final-fault-inject:
+	$(MAKE) --no-print-directory fault-inject FINAL_BUILD=$(FAULTINJECT_FINAL_BUILD)
+
+final-fault-inject-netlist:
+	$(MAKE) --no-print-directory fault-inject-netlist FINAL_BUILD=$(FAULTINJECT_FINAL_BUILD) NETLIST=$(FINAL_FLOW)/final.v
