@@ -439,6 +439,18 @@ if {"NULL" in $kept_sta_nets} {
 set_dont_touch $kept_sta_nets
 note "kept [llength $kept_nets] nets across [llength $sram_rows] SRAM rows from buffering"
 
+# Cells on the kept nets stay where they are when room is made
+# A pushed cell's nets lose their wires, and a net across an SRAM row routed again in this stage finds the column
+# gap full: on the base layout of commit b6ed9c2 the trim ECO pushed place28045 and place28079, at the pin field
+# under the gap, by 6 um, and staging.plaintext_q[59] and [46] were routed again at 0.429 and 0.411 pF, where the
+# ECO route had 0.138 and 0.218 pF, which put both flops over the capacitance and slew limits at sign-off.
+set kept_cells [dict create]
+foreach name $kept_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set kept_cells [[$iterm getInst] getName] 1
+  }
+}
+
 # Repair slew and capacitance
 # Changed nets are estimated from placement, every other net keeps the extraction.
 est::set_parasitics_src placement
@@ -554,10 +566,10 @@ report_slack "repaired, on the extraction"
 # 40 um. Here each changed or new cell takes the site, in its own row or up to two rows off and 30 sites to either
 # side, that costs the least movement, its own counted twice: either the cells on either side of it are pushed
 # along the row into the nearest gaps, or the cells in its way move to gaps in the rows nearby. No cell in the way
-# moves over 10 um, and SRAMs, blockages, clock tree cells and trimmed cells do not move. A moved cell's nets are
-# routed again with the changed ones. A cell with no such place is left to the legalizer. On the routed database
-# of commit b6531c0, with both address_index_q flops, the 12 SRAM branch buffers and two wire buffers sized up, 17
-# of these 22 cells found room, the cells in their way moving at most 8.52 um.
+# moves over 10 um, and SRAMs, blockages, clock tree cells, trimmed cells and the cells of the kept nets do not
+# move. A moved cell's nets are routed again with the changed ones. A cell with no such place is left to the
+# legalizer. On the routed database of commit b6531c0, with both address_index_q flops, the 12 SRAM branch buffers
+# and two wire buffers sized up, 17 of these 22 cells found room, the cells in their way moving at most 8.52 um.
 proc clock_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -618,7 +630,7 @@ proc push_cost {items sx0 sx1 a width low high max_shift} {
   return [list $cost $moves]
 }
 proc make_room {cells} {
-  global block dbu trimmed_cells
+  global block dbu trimmed_cells kept_cells
   set room_made {}
   set max_shift [expr {10 * $dbu}]
   set reach [expr {40 * $dbu}]
@@ -645,7 +657,7 @@ proc make_room {cells} {
     if {$status in {NONE UNPLACED}} continue
     set box [$inst getBBox]
     set movable [expr {$status eq "PLACED" && ![[$inst getMaster] isBlock] && \
-      ![dict exists $trimmed_cells $name] && ![clock_driver $inst]}]
+      ![dict exists $trimmed_cells $name] && ![dict exists $kept_cells $name] && ![clock_driver $inst]}]
     set segment ""
     if {[$box getDY] == $row_height && [dict exists $by_y [$box yMin]]} {
       foreach index [dict get $by_y [$box yMin]] {
@@ -1061,4 +1073,6 @@ write_spef $build/eco_trim.spef
 read_scaled_spef $build/eco_trim.spef
 report_slack "trim ECO, extracted"
 report_spread "trim ECO, extracted"
+set over [limit_violators]
+note "trim ECO, extracted: [llength $over] pins over a slew or capacitance limit [lrange $over 0 5]"
 close $summary
