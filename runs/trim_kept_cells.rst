@@ -49,9 +49,9 @@ Result
 ------
 
 ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``
-with flow/eco_trim.tcl as the commit that carries this record has it
-(its parent is commit 939b0e3) reran the trim ECO and everything after it. It ran beside the final revision's detailed route at 14 threads,
-so the trim ECO took 4,046 s (2,056 s before).
+with this flow/eco_trim.tcl (commit 424bb24) reran the trim ECO and
+everything after it. It ran beside the final revision's detailed route at
+14 threads, so the trim ECO took 4,046 s (2,056 s before).
 
 ======================================  ==============  ===============
 Figure                                  Before          After
@@ -67,6 +67,11 @@ Sign-off electrical                     12 slew, 2 cap  none
 ======================================  ==============  ===============
 
 The worst slew left at slow is 0.520 ns against 0.595 ns at
-``staging.slot[2].frame_address.memory`` pin ``A_ADDR[6]``. Electrical
-passes at every corner, the typical corner included, and its pending row
-is removed.
+``staging.slot[2].frame_address.memory`` pin ``A_ADDR[6]``. The sign-off
+read SIGNOFF FAIL on one item alone, that the pending electrical row had
+nothing left under it (28 checks passed, the mutants open). Electrical
+passes at every corner in both modes, the typical corner included, and its
+pending row is removed. Setup is +0.148 ns at slow and hold +0.066 ns, the
+power 89.0 mW (runs/signoff.csv). The project's clock check reads a
+core_clk register skew of 101 ps at slow and 96 ps at fast and an SRAM
+clock advance of 0.683 to 0.907 ns at slow. Every own check passed.
