@@ -26,8 +26,10 @@ endef
 # Check one revision's views, and its timing models in OpenSTA
 define handoff_check
 	@mkdir -p $(HANDOFF_BUILD)/$(1)/logs
-	@set -o pipefail; HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_REVISION=$(1) HANDOFF_STEP=views \
-	  $(HANDOFF_STA) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$(1)/logs/check_views.log
+	@set -o pipefail; HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_REVISION=$(1) HANDOFF_STEP=views HANDOFF_MODEL_CORNER=slow \
+	  $(HANDOFF_STA) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$(1)/logs/check_views_slow.log
+	@set -o pipefail; HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_REVISION=$(1) HANDOFF_STEP=views HANDOFF_MODEL_CORNER=fast \
+	  $(HANDOFF_STA) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$(1)/logs/check_views_fast.log
 	@set -o pipefail; HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_REVISION=$(1) HANDOFF_STEP=netlist \
 	  $(HANDOFF_STA) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$(1)/logs/check_netlist.log
 endef
@@ -49,6 +51,8 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	$(call handoff_run,$*,physical)
 	$(call handoff_run,$*,func)
 	$(call handoff_run,$*,shift)
+	$(call handoff_run,$*,model_slow)
+	$(call handoff_run,$*,model_fast)
 	$(call handoff_check,$*)
 
 # Check a revision's views again

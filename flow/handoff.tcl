@@ -85,58 +85,82 @@ if {$step eq "physical"} {
   exit
 }
 
-if {$step ni {func shift}} {
+if {$step in {func shift}} {
+  # Write the SDC of a mode as read on the routed design
+  set ::clock_tree_built 1
+  read_db $build/final.odb
+  read_timing {slow fast}
+  read_constraints $step
+  set sdc $out/brume_$step.sdc
+  write_sdc -no_timestamp $sdc
+  puts "handoff: wrote $sdc"
+  exit
+}
+if {![regexp {^model_(slow|fast)$} $step -> corner]} {
   utl::error FLW 143 "unknown step $step"
 }
 
-# Read the routed design with the extraction of each corner
+# Read the routed design with one corner's extraction
+# Each model is written in a session of its own with one corner loaded: with both loaded, a block's fast model
+# can take the slow corner's clock-to-output, which hides hold misses at the top level.
 set ::clock_tree_built 1
 read_db $build/final.odb
-read_timing {slow fast}
-foreach corner {slow fast} {
-  set spef $out/brume_[corner_label $corner].spef
-  if {![file exists $spef]} {
-    utl::error FLW 144 "missing $spef, which the physical step writes"
-  }
-  read_spef -corner $corner $spef
+read_timing $corner
+set label [corner_label $corner]
+set spef $out/brume_$label.spef
+if {![file exists $spef]} {
+  utl::error FLW 144 "missing $spef, which the physical step writes"
 }
-read_constraints $step
-set sdc $out/brume_$step.sdc
-write_sdc -no_timestamp $sdc
-puts "handoff: wrote $sdc"
-if {$step eq "shift"} {
-  exit
-}
+read_spef $spef
 
-# Write a timing model at each corner
-# The model takes the corner's name and conditions, since the tool copies the nominal conditions of the first
-# library read, the slow one, into every model.
-foreach corner {slow fast} {
-  set label [corner_label $corner]
-  set library brume_func_$label
-  set model $out/$library.lib
-  write_timing_model -scene $corner -library_name $library -cell_name brume $model
-
-  set file [open $kit_ref/sg13g2_stdcell/lib/[dict get $corner_cells $corner].lib]
-  set header [read $file 20000]
-  close $file
-  if {![regexp {nom_voltage\s*:\s*([-0-9.]+)} $header -> voltage] || \
-      ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $header -> temperature]} {
-    utl::error FLW 145 "no nominal conditions in the $corner cell library"
-  }
-  set conditions "Brume-CFG $revision revision, mode func, corner $corner ($label, SRAMs\
-    [dict get $corner_macros $corner]), SPEF brume_$label.spef, clocks propagated"
-  set file [open $model]
-  set text [read $file]
-  close $file
-  set edits [regsub -line {^(\s*comment\s*:\s*)"";$} $text "\\1\"$conditions\";" text]
-  incr edits [regsub -line {^(\s*nom_voltage\s*:\s*)\S+;$} $text "\\1$voltage;" text]
-  incr edits [regsub -line {^(\s*nom_temperature\s*:\s*)\S+;$} $text "\\1$temperature;" text]
-  if {$edits != 3} {
-    utl::error FLW 146 "$model: $edits of the 3 header lines found"
-  }
-  set file [open $model w]
-  puts -nonewline $file $text
-  close $file
-  puts "handoff: wrote $model, $voltage V, $temperature C"
+# Read the functional SDC without its driving cells
+# The model would count the inputs' driving cell into every arc, and the top level gives its own drivers.
+set file [open constraints/brume_func.sdc]
+set text [read $file]
+close $file
+set dropped [regsub -all -line {^set_driving_cell .*$} $text "" text]
+if {$dropped != 1} {
+  utl::error FLW 147 "constraints/brume_func.sdc: $dropped set_driving_cell lines where 1 is expected"
 }
+set model_sdc $out/logs/brume_func_model_$label.sdc
+set file [open $model_sdc w]
+puts -nonewline $file $text
+close $file
+utl::teeStringBegin
+read_sdc $model_sdc
+set messages [utl::teeStringEnd]
+set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+if {[llength $warnings]} {
+  utl::error FLW 148 "$model_sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
+}
+puts "handoff: read $model_sdc, without the driving cell"
+
+# Write the timing model
+# The model takes the corner's name and conditions, since the tool copies the library's nominal conditions only
+# from the first library read.
+set library brume_func_$label
+set model $out/$library.lib
+write_timing_model -library_name $library -cell_name brume $model
+
+set file [open $kit_ref/sg13g2_stdcell/lib/[dict get $corner_cells $corner].lib]
+set header [read $file 20000]
+close $file
+if {![regexp {nom_voltage\s*:\s*([-0-9.]+)} $header -> voltage] || \
+    ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $header -> temperature]} {
+  utl::error FLW 145 "no nominal conditions in the $corner cell library"
+}
+set conditions "Brume-CFG $revision revision, mode func, corner $corner ($label, SRAMs\
+  [dict get $corner_macros $corner]), SPEF brume_$label.spef, clocks propagated, inputs without a driving cell"
+set file [open $model]
+set text [read $file]
+close $file
+set edits [regsub -line {^(\s*comment\s*:\s*)"";$} $text "\\1\"$conditions\";" text]
+incr edits [regsub -line {^(\s*nom_voltage\s*:\s*)\S+;$} $text "\\1$voltage;" text]
+incr edits [regsub -line {^(\s*nom_temperature\s*:\s*)\S+;$} $text "\\1$temperature;" text]
+if {$edits != 3} {
+  utl::error FLW 146 "$model: $edits of the 3 header lines found"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "handoff: wrote $model, $voltage V, $temperature C"

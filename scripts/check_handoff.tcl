@@ -170,9 +170,15 @@ puts $file "  brume block (\n[join $connections ,\n]\n  );"
 puts $file "endmodule"
 close $file
 
-# Read both models and check their pins against the abstract
-define_corners slow fast
-foreach corner {slow fast} {
+# Read the model of one corner and check its pins against the abstract
+# Each model is timed in a session of its own: with both loaded, the fast corner took the slow model's clock
+# insertion delay, and the fast hold at fw_data[8] read -0.526 ns where the fast model alone gives +0.65 ns.
+if {![info exists ::env(HANDOFF_MODEL_CORNER)] || $::env(HANDOFF_MODEL_CORNER) ni {slow fast}} {
+  fail "HANDOFF_MODEL_CORNER must be slow or fast"
+}
+set model_corner $::env(HANDOFF_MODEL_CORNER)
+define_corners $model_corner
+foreach corner [list $model_corner] {
   set library brume_func_[corner_label $corner]
   read_liberty -corner $corner $out/$library.lib
   set model_pins [dict create]
@@ -241,12 +247,12 @@ set_clock_groups -asynchronous {*}$groups
 
 # Report the worst paths through each model
 puts "handoff: wrapper timed with $clocks clocks and $delays port delays at 0 ns"
-foreach corner {slow fast} {
+foreach corner [list $model_corner] {
   foreach side {max min} {
     set worst [worst_path $corner $side]
     puts [format "handoff: model, %s %s: worst slack %.3f ns at %s" $corner $side [expr {[$worst slack] * 1e9}] \
       [get_full_name [$worst pin]]]
   }
 }
-report_checks -scenes slow -path_delay max -fields {input_pin}
+report_checks -scenes $model_corner -path_delay max -fields {input_pin}
 puts "handoff: $revision: views checked"
