@@ -1,6 +1,6 @@
 # Brume-CFG final revision
 # The RTL is the base RTL with eco/final.patch applied by make final-rtl, which must run first.
-include = ["signoff/brume.limits.toml", "signoff/coverage.toml", "signoff/logic.toml", "signoff/power.toml"]
+include = ["signoff/brume.limits.toml", "signoff/coverage_final.toml", "signoff/logic.toml", "signoff/power.toml"]
 design = "design_final.json"
 # Each tool's time-out is four times the default, as for the base.
 patience = 4
