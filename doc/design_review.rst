@@ -234,8 +234,23 @@ engine and GHASH parity identities were checked with a short model (the
 FIPS-197 AES-256 example and random operands, no mismatch). Every fix below
 is now in the specification, where the idle-check finding is answered with
 one rule: a check runs only while the value it guards is still to be used,
-and slot state and the rollback registers are checked at all times. No test
-of any row has run yet, and the final revision's RTL is not written.
+and slot state and the rollback registers are checked at all times.
+
+The rows' fault-injection targets have run in part, in the project's
+fault-injection check on the final RTL and on its global-route netlist
+(runs/fault_injection.rst, commit 939b0e3). It flips every bit of each
+engine's ``state_q``, expansion, parity, ``round_q``, ``round_inverse_q``,
+``busy_q`` and ``final_q``, of the key, of GHASH's accumulator, operand and
+subkey with their parity bits, and of the four tag operands, at random
+cycles in every phase of a segment and once while live. All 10,430 upsets
+that met a live value ended in the alarm with no beat of the segment
+offered. Slot state bits, the pass flags, the verdict pointer, the
+rollback latch and the clock-gate latches are not injected, so the rows
+that name them have no test yet. The tag unit's control and counter
+registers are flipped as figures only, and a flip of GHASH's
+``digest_valid_q`` ends as a tag failure without the alarm (4 of 688
+runs). Idle upsets of the engine and GHASH registers ended with no effect
+and no alarm.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +319,7 @@ of any row has run yet, and the final revision's RTL is not written.
    * - Writing the RTL: with the engine checks live while ``busy_q`` is set or one cycle after ``final_q``, a ``busy_q`` forced to 0 in round 5 of a segment's block turns the checks off. The segment hangs with 3 of its 6 verdicts and no zeroize.
      - serious
      - The engine checks are live while ``busy_q`` was set in the cycle before or ``final_q`` is set, so a dropped ``busy_q`` is itself checked (in eco/final.patch and the specification).
-     - A probe on the patched RTL forcing ``busy_q`` to 0 in round 5: the alarm and rollback follow within 2 cycles and no beat of the segment is offered. The project's fault-injection simulation is not written yet.
+     - A probe on the patched RTL forcing ``busy_q`` to 0 in round 5: the alarm and rollback follow within 2 cycles and no beat of the segment is offered. The fault-injection check flips ``busy_q`` in every phase (runs/fault_injection.rst).
    * - Writing the RTL: after a rollback every slot is free, but GHASH and the tag unit are not flushed, so a verdict can still come out and the check of a verdict on a slot with no tag would set ``ALARM`` with no fault.
      - moderate
      - The verdict check stops once the rollback is latched (in eco/final.patch and the specification; found by reasoning, not tested without the change).

@@ -97,6 +97,13 @@ pin_fields, 50a69d5         placement   -0.36     -         -0.39      -        
 pin_fields, 50a69d5         global rt.  +0.009    0.000     +0.050     0         -      n/a
 pin_fields, 50a69d5         final grt   +0.006    0.000     +0.050     0         -      n/a
 pin_fields, 50a69d5         detail rt.  -         -         -          -         569    -
+trim_kept_cells, b6ed9c2    trim ECO    +0.060    0.000     +0.051     -         0      -
+trim_kept_cells, 424bb24    trim ECO    +0.039    0.000     +0.051     -         0      -
+trim_kept_cells, 424bb24    sign-off    +0.148    0.000     +0.066     -         0      1,021,980
+final_layout, 1329310       placement   -0.732    -30.640   -0.429     -         -      950,597
+final_layout, 1329310       final grt   -0.050    -         +0.024     0         -      n/a
+final_signoff, b6ed9c2      detail rt.  -         -         -          -         46,553 -
+fault_injection, 939b0e3    bench       -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -160,6 +167,13 @@ The sign-off row of lock_fix_signoff leaves out the output port
 stage's own extraction of its route, with sign-off's capacitance scaling;
 the first of them buffered the ports in the ECO (runs/eco_rows.rst).
 
+The trim_kept_cells rows give the trim ECO's own extraction of its route
+and the sign-off of its layout; the base's sign-off of commit b6ed9c2,
+whose figures were not recorded, failed electrical on two nets
+(runs/trim_kept_cells.rst). The final_signoff detail route row gives the
+violations after the router's second pass, in a route that had not ended
+(runs/final_signoff.rst).
+
 The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.
 
@@ -172,7 +186,8 @@ lock_fix_final.png the routed design of commit d1cb7a3, and
 port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
 of commit c850072, fitted_rc_final.png that of commit 8e00316, and
 eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst) and
-trim_eco_final.png that of commit b6531c0 (trim_eco.rst), all written by
+trim_eco_final.png that of commit b6531c0 (trim_eco.rst), and
+base_units.png that of commit 424bb24 (trim_kept_cells.rst), all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched

@@ -77,6 +77,32 @@ analysed. The README's layout picture was then still that of commit
 b6531c0 (runs/trim_eco_final.png). It now shows the routed design of this
 build (runs/base_units.png).
 
+Commits b6ed9c2 and 424bb24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layout of the RTL of commit 50a69d5, with a buffer at each far
+SRAM pin field, was routed for the first time on commit b6ed9c2, after the
+routed stages dropped the pin-field buffers' padding (commit 25006b5). Its
+detailed route took 8,777 s at 14 threads and left no violation. The full
+sign-off cleared every slew miss at the SRAM pins of the earlier layouts,
+and failed electrical on two nets that the trim ECO had routed again.
+Commit 424bb24 keeps the cells of those nets in place in the trim ECO's
+room step. The sign-off of that layout read SIGNOFF FAIL on the stale
+electrical pending row alone, with 28 checks passed and the mutants open,
+and every own check passed (runs/trim_kept_cells.rst). The row was removed
+in the same commit.
+
+The final revision's checks on RTL (coverage, mutants and fault injection)
+ran on commits b6ed9c2 to f6be86a (runs/final_signoff.rst,
+runs/fault_injection.rst), and its detailed route started on commit
+b6ed9c2.
+
+The README before commit 424bb24 gave the history of each closed item,
+now kept here and in the records: the setup, antenna and slew misses of
+commits bf7a377, b6531c0 and 0eb5252 (runs/trim_eco.rst), the pin-field
+buffers (runs/pin_fields.rst), and the mutant and pin watch work
+(runs/mutants.rst).
+
 CI runs
 -------
 
