@@ -38,8 +38,13 @@ Reset           Minimum asserted length
 ``hresetn``     4 ``hclk`` cycles (40 ns)
 ==============  ================================================================
 
-All clocks run during reset. The resets can be asserted and released in any
-order and at any time, alone or together.
+All clocks run during reset. ``cfg_clk`` must run continuously, since a word
+taken at one edge enters the block at the next. ``hclk`` may stop between AHB
+transfers. Reads in the first 8 ``hclk`` cycles plus 6 ``core_clk`` cycles
+after it restarts may show state from before the stop.
+
+The resets can be asserted and released in any order and at any time, alone
+or together.
 
 Configuration port
 ------------------
@@ -62,7 +67,8 @@ Port                Direction  Description
   finished the reset handshake between the two sides of the port;
 - the key has not been read from the fuse bank, or the hash subkey H has not
   been computed;
-- a rollback is latched;
+- a rollback is latched. ``cfg_ready`` falls at most 4 ``cfg_clk`` cycles
+  after ``zeroize_req`` rises, and words taken meanwhile are discarded;
 - ``test_mode`` is 1, or the scan lock is set (see `Test`_);
 - the words accepted and not yet hashed exceed what nominal pacing needs
   (the backlog limit, which keeps the tag verdict within its budget when
@@ -102,7 +108,10 @@ Block Cipher Modes of Operation: Galois/Counter Mode), section 7.
 
 A header whose block 0 has N = 0, N > 128 or a nonzero reserved bit is an
 illegal header. It latches the rollback (see `Rollback`_) and sets
-``STATUS.HEADER_ERROR``. The frame addresses are not checked.
+``STATUS.HEADER_ERROR``. The frame addresses are not checked. Block 0 is
+checked as soon as it enters the core, whether or not a slot is free. An
+illegal one latches the rollback within 22 ``core_clk`` cycles, counted as the
+verdict is (see `Tag verdict and throughput`_).
 
 Segments follow one another with no gap: the next word after a tag is the
 next segment's header block 0.
@@ -153,10 +162,11 @@ Port              Direction  Description
 ``fuse_data``     in         The bank's current key bit
 ================  =========  =====================================================
 
-All three are timed on ``core_clk``. After ``core_rst_n`` is released, the
-block raises ``fuse_sense`` for exactly 4 cycles. The bank then presents key
-bit 255 (the most significant bit of the first key byte) on ``fuse_data``.
-Next the block raises ``fuse_shift`` for exactly 256 consecutive cycles. At
+All three are timed on ``core_clk``. ``fuse_sense`` rises at the third or
+fourth ``core_clk`` edge after ``core_rst_n`` is released and stays high for
+exactly 4 cycles. The bank then presents key bit 255 (the most significant bit
+of the first key byte) on ``fuse_data``. ``fuse_shift`` rises at the edge at
+which ``fuse_sense`` falls and stays high for exactly 256 consecutive cycles. At
 each rising edge with ``fuse_shift`` at 1, the block samples ``fuse_data``
 and the bank moves to the next lower bit, so bit 255 - i is sampled at the
 i-th such edge. The block then computes H and opens the port. The key is
@@ -197,6 +207,9 @@ Bit    Name                Action when written with 1
 1      ``CLEAR_COUNTS``    Clears the three counters
 =====  ==================  ========================================================
 
+A request reaches the core at most 5 ``core_clk`` cycles after the end of its
+data phase.
+
 ``STATUS`` bits:
 
 =======  =================  ==================================================================
@@ -224,9 +237,10 @@ Bits     Name               Meaning
 
 Bits 3 to 9 and the counters are cleared only by ``core_rst_n``
 (``CLEAR_COUNTS`` aside). ``STATUS`` and the counters are read from a
-snapshot of the core state that is renewed continuously, at most 16 ``hclk``
-cycles old at the nominal clocks. After ``hresetn`` the snapshot reads 0
-until the first renewal.
+snapshot of the core state that is renewed continuously, at most 8 ``hclk``
+cycles plus 6 ``core_clk`` cycles old. Reads within that age after
+``core_rst_n`` is asserted may show any bit from before the reset. After
+``hresetn`` the snapshot reads 0 until the first renewal.
 
 Where requests meet
 -------------------
@@ -239,7 +253,8 @@ counter also counts an event                  Later events count from 0.
 Two ``CONTROL`` writes before the first       The requests are merged. Each action takes
 reaches the core                              effect once.
 ``CONTROL.ROLLBACK`` in the cycle where a     The rollback wins: the slot is discarded with
-segment verifies                              the others and is never sent.
+segment verifies                              the others, is never sent and is not counted in
+                                              ``VERIFIED_COUNT``.
 A slot freed by the frame writer in the       The slot can be allocated from the next cycle
 cycle where a header needs a slot             on. The header waits one cycle.
 Rollback while a beat is offered              The offered beat stays until taken, then
@@ -249,18 +264,24 @@ Rollback while a beat is offered              The offered beat stays until taken
                                               incomplete frame.
 Tag failure of segment n while n+1 fills      Rollback: n+1 is discarded and never verified.
 ``cfg_rst_n`` alone                           The segment in flight (its tag block not yet
-                                              complete in the core) is aborted: its slot
-                                              is freed and GHASH cleared, with no tag
-                                              failure and no zeroize request. Slots that
-                                              are complete, verified or sending are kept
-                                              and sent. The tag block takes up to 24 core
-                                              cycles to complete in the core after its
-                                              last word is taken, so a segment whose last
-                                              tag word was taken within 24 core cycles of
-                                              the reset may be kept or aborted. After the
-                                              port reopens, the host restarts with a
-                                              header, and resends a segment that was
-                                              aborted.
+                                              complete in the core) is aborted: its slot is
+                                              freed and GHASH cleared, with no tag failure and
+                                              no zeroize request. Slots that are complete,
+                                              verified or sending are kept and sent. The tag
+                                              block takes up to 24 ``core_clk`` cycles plus
+                                              one ``cfg_clk`` period to complete in the core
+                                              after its last word is taken, so a segment whose
+                                              last tag word was taken within 24 ``core_clk``
+                                              cycles plus one ``cfg_clk`` period of the reset
+                                              may be kept or aborted. The same holds for a
+                                              header's block 0: an illegal one whose last word
+                                              was taken within that time may be dropped or
+                                              latch the rollback. After the port reopens, the
+                                              host restarts with a header and resends a
+                                              segment that was aborted. A segment cut in this
+                                              window was kept if ``VERIFIED_COUNT`` counts it
+                                              once its verdict time and the snapshot age have
+                                              passed. Resend it otherwise.
 ``core_rst_n`` alone                          Every slot is discarded, verified and partly
                                               sent ones too. ``fw_valid`` falls at once;
                                               the receiver must drop an incomplete frame
@@ -270,9 +291,10 @@ Tag failure of segment n while n+1 fills      Rollback: n+1 is discarded and nev
 A ``CONTROL`` write that reaches the core     The request is dropped. Write it again once
 while ``core_rst_n`` is asserted              ``STATUS.PORT_OPEN`` reads 1.
 ``hresetn`` alone                             The data path runs on. Pending ``CONTROL``
-                                              requests are lost. The snapshot reads 0 until
-                                              renewed.
-An alarm in the cycle where a segment          The rollback wins: the slot is discarded, never
+                                              requests are lost, and one that is reaching
+                                              the core takes effect whole or not at all.
+                                              The snapshot reads 0 until renewed.
+An alarm in the cycle where a segment         The rollback wins: the slot is discarded, never
 verifies (final revision)                     sent and not counted in ``VERIFIED_COUNT``.
 An alarm in the cycle of a tag failure, an    One rollback. ``ALARM`` and the other cause's
 illegal header or a ``CONTROL.ROLLBACK``      bit are both set.
@@ -286,7 +308,9 @@ A tag failure, an illegal header, a ``CONTROL.ROLLBACK`` write or, in the
 final revision, an alarm latches the rollback until ``core_rst_n``. Every
 slot is discarded, the slot being filled is never verified, ``zeroize_req``
 rises and stays high, ``cfg_ready`` stays low and the frame writer stops after
-the beat already offered.
+the beat already offered. Once the rollback is latched, no further header is
+checked, but the verdict of a segment already in the core may still set
+``TAG_FAIL``.
 
 Fault detection (final revision)
 --------------------------------
@@ -342,9 +366,10 @@ Tag verdict and throughput
 --------------------------
 
 The verdict time is counted in ``core_clk`` cycles from the ``cfg_clk`` edge
-that accepts a segment's last tag word to ``zeroize_req`` rising or to that
-segment's first ``fw_valid``, with the frame writer idle and ``fw_ready`` at 1.
-It is at most 22 cycles. Full segments sent back to back at one word per
+after the one that accepts a segment's last tag word, to ``zeroize_req``
+rising or, with the frame writer idle and ``fw_ready`` at 1, to that
+segment's first ``fw_valid``. It is at most 22 cycles. At the nominal clocks
+that edge comes two ``core_clk`` cycles after the accepting one. Full segments sent back to back at one word per
 ``cfg_clk`` cycle, at the nominal clocks, with ``fw_ready`` at 1, are
 accepted at no less than 15.84 bits per ``core_clk`` cycle (32 bits times the
 words accepted, over the ``core_clk`` cycles from the first to the last).
@@ -352,8 +377,10 @@ words accepted, over the ``core_clk`` cycles from the first to the last).
 A verified segment that waits for the frame writer follows the segment before
 it with no gap. When that segment's last beat is taken 22 or more cycles after
 the waiting segment's last tag word was accepted, counted from the same
-``cfg_clk`` edge, the waiting segment's first beat is offered in the next
-cycle, unless a rollback, ``core_rst_n`` or test mode comes first.
+``cfg_clk`` edge as the verdict time, the waiting segment's first beat is
+offered in the next cycle, unless a rollback, ``core_rst_n`` or test mode
+comes first. When it is taken sooner, the first beat is offered within the
+verdict time.
 
 Test
 ----
@@ -381,8 +408,9 @@ their read data is taken as 0, and ``cfg_ready``, ``fw_valid``,
 ``zeroize_req``, ``fuse_sense`` and ``fuse_shift`` are 0. ``scan_en`` has no
 effect while ``test_mode`` is 0, and ``scan_out`` is then 0.
 
-Raising ``test_mode`` also sets the scan lock, which is not on any chain and
-is cleared only by ``core_rst_n``. While it is set, the block refuses
+Raising ``test_mode`` also sets the scan lock, which is not on any chain. The
+lock is set at every ``core_clk`` edge at which ``test_mode`` is 1 and is
+cleared while ``core_rst_n`` is asserted. While it is set, the block refuses
 segments and holds ``fw_valid``, ``zeroize_req`` and the fuse controls at 0,
 so state shifted in during test can never reach the ports. Leave test by
 lowering ``test_mode`` and then pulsing ``core_rst_n`` and ``cfg_rst_n``.

@@ -58,7 +58,8 @@ the tag occupies. A full segment is 547 hashed blocks, 4,376 cycles, exactly
 its port time.
 
 Slots are allocated in the order 0, 1, 2, 3, 0 and so on, and are sent in the
-same order. A slot moves through the states free, filling, complete (tag
+same order. Allocation starts at slot 0 after ``core_rst_n``, and a slot freed
+by an abort is allocated next. A slot moves through the states free, filling, complete (tag
 received and every plaintext block written), verified, sending, and back to
 free.
 
@@ -80,8 +81,8 @@ cycle, so they keep ahead of the port with a margin of 7%. One engine would
 give 8.5 bits a cycle. The workload must reach 15.84 bits a cycle, 99% of the
 port rate.
 
-The tag verdict is counted from the ``cfg_clk`` edge that accepts the last
-tag word:
+The steps of the tag verdict are counted here from the ``cfg_clk`` edge that
+accepts the last tag word:
 
 =============================================  ======  ===========
 Step                                           Cycles  Running sum
@@ -95,8 +96,10 @@ First ``fw_valid`` (the first beat is
 prefetched)                                    1       17
 =============================================  ======  ===========
 
-The workload run of the mutant check on commit 2dfc573 measures 17 cycles.
-The limit is 22 cycles. The margin absorbs the backlog that builds up when
+The workload run of the mutant check on commit 2dfc573 measures 17 cycles,
+counted from the same edge. The limit of 22 cycles is counted from the next
+``cfg_clk`` edge, which at the nominal clocks comes two ``core_clk`` cycles
+later. The margin absorbs the backlog that builds up when
 ``cfg_clk`` runs faster than half of ``core_clk``. The input unit closes
 ``cfg_ready`` when the words accepted but not yet hashed exceed what nominal
 pacing needs, so the backlog and the verdict stay bounded at any port clock up
@@ -246,16 +249,38 @@ domain.
 Reset           Clock         Registers released by the synchronizer
 ==============  ============  =====================================================
 ``core_rst_n``  ``core_clk``  Every ``core_clk`` register outside the control
-                              crossing
+                              crossing, and the crossing's action register
 ``core_rst_n``  ``cfg_clk``   The ``cfg_ready`` register, which ``cfg_rst_n``
                               also holds
-``cfg_rst_n``   ``cfg_clk``   The port pin registers, and the port side's
-                              synchronizers and reset handshake
-``hresetn``     ``core_clk``  The core half of the control crossing
+``cfg_rst_n``   ``cfg_clk``   The port side's synchronizers, reset handshake
+                              and ``cfg_ready`` register
+``hresetn``     ``core_clk``  The core half of the control crossing, but for its
+                              action register
 ==============  ============  =====================================================
 
 Every register is therefore released on an edge of its own clock. In test
 mode each synchronizer passes its reset port straight to its registers.
+
+An asserted reset clears its registers at once, between clock edges, so a
+register that one reset clears must not drive a register of another reset
+domain, or one without reset, whose value outlives the reset. Two registers
+are arranged for this:
+
+- The control crossing's action register, which drives the rollback and
+  counter-clear requests, is reset by ``core_rst_n`` with every register that
+  takes them. ``hresetn`` then cannot end an action pulse in mid-cycle, so an
+  action takes effect whole or not at all.
+- The port pin registers have no reset and are the only write controls of the
+  FIFO. ``cfg_rst_n`` then cannot cut a write, and a word taken before it is
+  written whole at the next edge. ``cfg_ready``, which the reset clears at
+  once, lets no further word in.
+
+Elsewhere a value cut by a reset is discarded or cleared again before it is
+used: the data path registers without reset are reloaded before use, and a
+FIFO pointer cut in mid-step is cleared again by the port's reset handshake
+below before either side runs. A status snapshot taken as ``core_rst_n`` is
+asserted can mix bits from before and after the reset, which the interface
+allows for reads within the snapshot age.
 
 Each side of the configuration port learns of the other side's reset through
 a synchronizer. The core side then stops popping and aborts the segment in
@@ -273,8 +298,9 @@ both revisions. The scan enable that reaches the flip-flops is ``scan_en``
 and ``test_mode`` together, and for the core chains also the completion of
 the secret clear. The first ``core_clk`` edge after ``test_mode`` rises clears
 every register that holds key material, keystream or plaintext. Only then can
-the core chains shift. A scan lock that is on no chain is set by
-``test_mode`` and cleared only by ``core_rst_n``. While it is set, the block
+the core chains shift. A scan lock that is on no chain is set at every
+``core_clk`` edge at which ``test_mode`` is 1 and is cleared while
+``core_rst_n`` is asserted. While it is set, the block
 refuses segments and holds its functional outputs inactive.
 
 Revisions
@@ -746,8 +772,10 @@ for the new pass flags                         1       17
 Added by the checks                            0       17
 =============================================  ======  ===========
 
-The verdict limit stays 22 cycles, with a margin of 5. The 17 is the base's
-measure (workload run of the mutant check on commit 2dfc573). The final
+The table counts from the ``cfg_clk`` edge that accepts the last tag word,
+and the limit of 22 cycles from the next one, which at the nominal clocks
+comes two cycles later. The limit is unchanged, with a margin of 7 at the
+nominal clocks. The 17 is the base's measure (workload run of the mutant check on commit 2dfc573). The final
 revision's own workload run must confirm it. None of the changes adds a
 register stage between the length block and the first beat: the fresh flags
 and the separate enables load in the digest's own cycle, and the pass flags

@@ -94,6 +94,12 @@ if {$overflow == 0} {
   # The repair's own reroute stopped on congestion (GRT-0232) in two trials with the clock nets on fewer layers, so
   # it is let through, and the full route below counts what overflow is left.
   repair_antennas -ratio_margin 30 -iterations 5 -allow_congestion
+  # Legalize the diodes against the pin-field buffers' padding
+  # The repair places its diodes without the padding: on the RTL of the reset-crossing fix, two diodes landed inside
+  # it and check_placement stopped the stage (DPL-0011 at field_buffer30543 and field_buffer30618).
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
   check_placement -verbose
   check_antennas -report_file $build/reports/grt_antennas.txt
 

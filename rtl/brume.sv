@@ -420,6 +420,7 @@ module brume #(
     .frame_snapshot       (frame_snapshot),
     .segment_snapshot     (segment_snapshot),
     .core_clk             (core_clk),
+    .rst_n                (rst_n),
     .test_mode            (test_mode),
     .rollback_request     (rollback_request),
     .clear_counts_request (clear_counts_request),

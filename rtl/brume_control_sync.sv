@@ -10,6 +10,7 @@ module brume_control_sync (
   output logic [31:0] frame_snapshot,
   output logic [31:0] segment_snapshot,
   input  logic        core_clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   output logic        rollback_request,
   output logic        clear_counts_request,
@@ -68,9 +69,20 @@ module brume_control_sync (
   always_ff @(posedge core_clk or negedge core_half_rst_n) begin
     if (!core_half_rst_n) begin
       request_seen_q <= 2'b00;
-      action_q <= 2'b00;
     end else begin
       request_seen_q <= request_sync;
+    end
+  end
+
+  // Launch actions in core
+  // The action register is reset by the core reset, which also resets every
+  // register that takes the action. hresetn asserted between edges then
+  // cannot cut a pulse that those registers are capturing, so an action takes
+  // effect whole or not at all.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      action_q <= 2'b00;
+    end else begin
       action_q <= request_sync ^ request_seen_q;
     end
   end

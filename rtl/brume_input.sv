@@ -127,14 +127,13 @@ module brume_input (
   assign ready_reset_n = cfg_reset_n && cfg_core_reset_n;
   assign cfg_ready     = cfg_ready_q && !test_mode && !lock_stage2_noscan;
 
-  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
-      pin_valid_q <= 1'b0;
-      pin_data_q  <= '0;
-    end else begin
-      pin_valid_q <= cfg_valid && cfg_ready;
-      pin_data_q  <= cfg_data;
-    end
+  // The pin registers have no reset and are the FIFO's only write controls.
+  // A port reset asserted between edges then cannot cut a write: a word taken
+  // before it is written whole at the next edge, and cfg_ready, which the
+  // reset clears at once, lets no further word in.
+  always_ff @(posedge cfg_clk) begin
+    pin_valid_q <= cfg_valid && cfg_ready && cfg_run;
+    pin_data_q  <= cfg_data;
   end
 
   // Take the peer state into the port side
@@ -174,7 +173,7 @@ module brume_input (
   brume_cfg_fifo #(.DEPTH_LOG2(DEPTH_LOG2)) fifo (
     .write_clk     (cfg_clk),
     .write_rst_n   (cfg_reset_n),
-    .write_enable  (pin_valid_q && cfg_run),
+    .write_enable  (pin_valid_q),
     .write_data    (pin_data_q),
     .write_clear   (cfg_clear_pointers),
     .write_backlog (write_backlog),

@@ -66,21 +66,21 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["core_reset.stage1_q", "core_reset.stage2_q", "input_unit.core_reset_synchronizer.stage1_q", "input_unit.core_reset_synchronizer.stage2_q"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets: on core_clk for the core, and on cfg_clk for cfg_ready_q, which closes the port while the core is in reset."
+reason = "core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets: on core_clk for the core, and on cfg_clk for cfg_ready_q, which closes the port while the core is in reset. On assertion, the registers it clears reach no register of another reset domain whose value outlives the reset: the control crossing's action register is reset with them, the FIFO pointers and data path registers without reset are cleared again by the port's reset handshake or reloaded before use, and a status snapshot taken at that moment falls within the snapshot age that the interface allows to show bits from before the reset."
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["input_unit.cfg_reset_synchronizer.stage1_q", "input_unit.cfg_reset_synchronizer.stage2_q"]
 modes = ["func"]
-reason = "cfg_rst_n is asserted asynchronously and released through the two-flop reset synchronizer on cfg_clk."
+reason = "cfg_rst_n is asserted asynchronously and released through the two-flop reset synchronizer on cfg_clk. On assertion it clears cfg_ready at once, while the FIFO's only write controls are the pin registers, which have no reset, so a word taken before the reset is written whole at the next edge. A pointer clear that the reset cuts is repeated by the reset handshake before either side runs."
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["control_sync.core_half_reset.stage1_q", "control_sync.core_half_reset.stage2_q"]
 modes = ["func"]
-reason = "hresetn is released synchronously to hclk by the AHB system and resets the hclk logic directly. Where it enters the core half of the control crossing, it is released through a two-flop reset synchronizer on core_clk."
+reason = "hresetn is released synchronously to hclk by the AHB system and resets the hclk logic directly. Where it enters the core half of the control crossing, it is released through a two-flop reset synchronizer on core_clk. On assertion the core half reaches the core only through the action register, which core_rst_n alone resets, so an action already launched completes its cycle; the snapshot registers are captured only by hclk registers, which hresetn clears at the same moment."
 
 # Held data
 [[crossing]]

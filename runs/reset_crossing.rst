@@ -1,0 +1,90 @@
+Reset-domain crossings
+======================
+
+The resets can be asserted at any time, so a register that one reset clears
+at once must not drive a register of another reset domain, or one without
+reset, whose value outlives the reset. Two such paths were found in the RTL
+of commit f5be10f, in both revisions:
+
+- ``control_sync.action_q``, cleared at once by ``hresetn`` through the core
+  half's reset synchronizer, drives the rollback and counter-clear requests
+  into registers that only the core reset clears. ``hresetn`` asserted
+  inside the request's ``core_clk`` cycle ends the pulse between edges, so
+  some of those registers could take the request and others not.
+- The FIFO write enable, ``pin_valid_q && cfg_run``, was cleared at once by
+  ``cfg_rst_n``, while the FIFO memory and write pointer have no reset. A
+  port reset between edges could publish a word half written, which the core
+  could still pop as a tag or header word.
+
+The crossing check of the sign-off command passed both, since it judges
+reset synchronizers and not reset-domain crossings, and zero-delay
+simulation drops each signal before the next edge, so no bench run showed
+either.
+
+Fix
+---
+
+``action_q`` is now reset by the core reset alone, with every register that
+takes the requests, so an action launched completes its cycle. The port pin
+registers have no reset and are the FIFO's only write controls
+(``pin_valid_q`` now also takes ``cfg_run``), so a word taken before a port
+reset is written whole at the next edge, and ``cfg_ready``, which the reset
+clears at once, lets no further word in. The patch of the final revision
+applies to the changed files without a change of its own.
+
+Every reset item that the crossing check lists was gone through on the
+assertion side, and each waiver in signoff/logic.toml now says what the
+assertion reaches. The other paths are safe for these reasons: the data path
+registers without reset are reloaded before use, a FIFO pointer clear or
+release step cut by a reset is cleared again by the port's reset handshake
+before either side runs, and the ``hclk`` registers that capture the
+snapshot are cleared by ``hresetn`` at the same moment as its core half. A
+status snapshot taken as ``core_rst_n`` is asserted can mix bits from before
+and after the reset, which the interface now states for reads within the
+snapshot age.
+
+Test
+----
+
+``make reset-cross`` (tests/resetcross) runs the RTL in Icarus at the
+nominal clocks. Case A writes ``CONTROL.ROLLBACK`` and asserts ``hresetn``
+at an ``hclk`` edge inside the ``core_clk`` cycle in which the slot unit's
+``software_rollback`` is 1. Case B asserts ``cfg_rst_n`` 5 ns after a
+``cfg_clk`` edge while a word waits in the pin register. Each checks that its
+signal changes only at an edge of its own clock, and fails if its condition
+was not met. ``final-reset-cross`` runs it on the patched RTL.
+
+On the RTL of commit f5be10f both cases fail::
+
+    reset_cross: ERROR slots.software_rollback changed to 0 at 3062.300 ns, off core_clk, whose last rising edge was at 3059.211 ns
+    reset_cross: ERROR input_unit.fifo.write_enable changed to 0 at 6458.442 ns, off cfg_clk, whose last rising edge was at 6453.442 ns
+    reset_cross: 0 passed, 2 failed
+
+On the fixed RTL of both revisions both pass, each signal falling at the
+next edge of its clock (3067.544 ns and 6470.108 ns). Each run takes under a
+second. The twelve bench runs of the sign-off configuration pass on the
+fixed base RTL (``signoff run signoff/brume.toml --only lock,design,bench``).
+
+What is left
+------------
+
+The fix moves each crossing from a register's output to its input.
+``action_q`` takes ``request_sync ^ request_seen_q``, which ``hresetn``
+clears at once, and ``pin_valid_q`` takes ``cfg_ready`` and ``cfg_run``,
+which ``cfg_rst_n`` clears at once. A reset asserted in the setup window of
+one of these registers can leave it metastable, as the first stage of a
+synchronizer can be. Each is a single register whose output has a full cycle
+to settle before the registers that it drives take it, so they see one
+value, but no failure rate has been computed for it. A probe bench outside
+the test showed the inputs changing off the edge (``hresetn`` 0.253 ns
+before a ``core_clk`` edge lost the request in simulation). The two cases of
+``make reset-cross`` watch the register outputs and cannot see this.
+
+Layout
+------
+
+The base's global route stage stopped on the fixed RTL when the antenna
+repair placed two diodes inside the padding of pin-field buffers
+(``DPL-0011`` at ``field_buffer30543`` and ``field_buffer30618``, then
+``DPL-0033``). The stage now legalizes after the repair, with an incremental
+global route around it.
