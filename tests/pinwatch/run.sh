@@ -6,7 +6,16 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-netlist=${1:-}
+# Take a netlist, or an RTL folder (rtl by default)
+netlist=
+rtl=rtl
+if [ -d "${1:-rtl}" ]; then
+  rtl=${1:-rtl}
+  rtl=${rtl%/}
+  rtl=${rtl#./}
+else
+  netlist=$1
+fi
 plusargs=(+test=scan +period_ns=8.333)
 
 fail() {
@@ -26,9 +35,12 @@ models=($sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64
 if [ -n "$netlist" ]; then
   design=("$netlist" tests/scan/sg13g2_slgcp_1.sv)
   build=build/pinwatch/netlist
-else
+elif [ "$rtl" = rtl ]; then
   design=(rtl/*.sv)
   build=build/pinwatch/rtl
+else
+  design=("$rtl"/*.sv)
+  build=build/pinwatch/$(echo "$rtl" | sed 's|[^A-Za-z0-9._-]|_|g')
 fi
 sources=("${design[@]}" tb/brume_tb_fuse_bank.sv tb/brume_tb.sv)
 for file in "${models[@]}" "${sources[@]}" tests/cases/small.key.hex tests/cases/small.stream.hex; do
@@ -90,4 +102,4 @@ else
   grep -Eq "[1-9][0-9]* reset synchronizer outputs watched, 0 differ" "$log" || \
     fail "the log gives no reset synchronizer outputs watched"
 fi
-echo "pinwatch: PASS"
+echo "pinwatch: PASS on ${netlist:-$rtl}"

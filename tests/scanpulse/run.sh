@@ -6,7 +6,15 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/scanpulse
+# Take the RTL folder, rtl by default, with a build folder for each
+rtl=${1:-rtl}
+rtl=${rtl%/}
+rtl=${rtl#./}
+if [ "$rtl" = rtl ]; then
+  build=build/scanpulse
+else
+  build=build/scanpulse/$(echo "$rtl" | sed 's|[^A-Za-z0-9._-]|_|g')
+fi
 plusargs=(+test=scanpulse +period_ns=8.333)
 
 fail() {
@@ -23,14 +31,15 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=($sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v)
-sources=(rtl/*.sv tb/brume_tb_fuse_bank.sv tb/brume_tb.sv)
+[ -d "$rtl" ] || fail "no RTL folder $rtl"
+sources=("$rtl"/*.sv tb/brume_tb_fuse_bank.sv tb/brume_tb.sv)
 for file in "${models[@]}" "${sources[@]}" tests/cases/small.key.hex tests/cases/small.stream.hex; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build"
 
 # Build the bench
-echo "scanpulse: building the bench with Verilator on 2 threads in $build/obj_dir"
+echo "scanpulse: building the bench on $rtl with Verilator on 2 threads in $build/obj_dir"
 start=$(date +%s)
 status=0
 timeout 3600 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
@@ -62,4 +71,4 @@ if grep -q "^BENCH FAIL" "$log"; then
   fail "the bench reported BENCH FAIL"
 fi
 [ "$last" = "BENCH PASS" ] || fail "the run did not end with BENCH PASS (last line: $last)"
-echo "scanpulse: PASS"
+echo "scanpulse: PASS on $rtl"
