@@ -951,6 +951,11 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "flow: round %d, branch delay %.3f ns per mm" $round [expr {$branch_slope * 1e9}]]
 }
 
+# Balance once more with the SRAM branches on their last taps
+# The last SRAM round can move every branch after the last balance round: on the RTL of the reset-crossing fix it
+# moved all twelve, and the spread at slow grew from 0.161 to 0.257 ns, which the trim ECO could not take back.
+balance_round 6
+
 # Report the balance
 set figures [tap_figures]
 report_spread "balanced" $figures

@@ -102,8 +102,14 @@ trim_kept_cells, 424bb24    trim ECO    +0.039    0.000     +0.051     -        
 trim_kept_cells, 424bb24    sign-off    +0.148    0.000     +0.066     -         0      1,021,980
 final_layout, 1329310       placement   -0.732    -30.640   -0.429     -         -      950,597
 final_layout, 1329310       final grt   -0.050    -         +0.024     0         -      n/a
-final_signoff, b6ed9c2      detail rt.  -         -         -          -         46,553 -
+final_signoff, b6ed9c2      detail rt.  -         -         -          -         46553  -
 fault_injection, 939b0e3    bench       -         -         -          -         -      -
+reset_crossing, 649b9b7     final grt   -0.118    -0.129    +0.028     0         -      n/a
+reset_crossing, final       final grt   +0.013    0.000     +0.019     0         -      n/a
+reset_crossing, 2b5865a     detail rt.  -0.846    -8.254    +0.000     -         0      -
+reset_crossing, 2b5865a     ECO route   -0.780    -5.571    +0.036     -         0      -
+reset_crossing, tree fix    final grt   +0.002    0.000     +0.049     0         -      n/a
+final_rtl_checks, 649b9b7   bench       -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -172,7 +178,11 @@ and the sign-off of its layout; the base's sign-off of commit b6ed9c2,
 whose figures were not recorded, failed electrical on two nets
 (runs/trim_kept_cells.rst). The final_signoff detail route row gives the
 violations after the router's second pass, in a route that had not ended
-(runs/final_signoff.rst).
+(runs/final_signoff.rst). The reset_crossing rows are the base and the
+final revision on the RTL of commit 649b9b7, run on commit 2b5865a: final
+global routes, the base's route and ECO route with their own extraction,
+and the base's final global route after the clock tree fix
+(runs/reset_crossing.rst).
 
 The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.

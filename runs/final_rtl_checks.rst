@@ -137,7 +137,15 @@ final revision caught 25 of 30 (3 equivalent), with 80.0% over all modules
 and 85.0% in control logic by the main bench alone, and the base 25 of 30
 (4 equivalent). The survivors are 5, 16, 17, 22 and 23 in the final
 revision and 4, 16, 17, 22 and 23 in the base, as the pending rows now
-give. Survivor 16 is the ungated frame-address SRAM enable, which the pin watch
+give. Two more runs of the same RTL in a fresh clone gave the same counts: the
+base with ``-j 3`` and the final revision with ``-j 5``. The base's run in
+CI (commit 2b5865a, default ``-j`` on five cores) caught 26 of 30, since
+the command's analysis set survivor 23 (``ghash.last_q`` not reset) aside
+there as changing only idle pins and drew mutant 34 in its place, which
+was caught. The check then passed and reported the pending row as stale.
+The analysis is one that the command's documentation says may not finish
+on a large design, and in the other three runs it left 23 a survivor, so
+the pending row stays. Survivor 16 is the ungated frame-address SRAM enable, which the pin watch
 catches above.
 
 Not run here: ``.ci/run`` as a whole and ``make test``, since both rebuild

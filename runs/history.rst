@@ -103,10 +103,22 @@ commits bf7a377, b6531c0 and 0eb5252 (runs/trim_eco.rst), the pin-field
 buffers (runs/pin_fields.rst), and the mutant and pin watch work
 (runs/mutants.rst).
 
+Commits 649b9b7 and 2b5865a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 649b9b7 changed the RTL of both revisions for the reset-domain
+crossings (runs/reset_crossing.rst), so the base layout of commit 424bb24
+and its sign-off are of the earlier RTL. Commit 2b5865a ran the final
+revision's RTL checks among its own checks and in CI
+(runs/final_rtl_checks.rst). Both revisions were laid out again through
+global route on the new RTL. The base was routed, and its trim ECO
+stopped on the clock spread, so the clock tree stage now balances after
+its last SRAM round (runs/reset_crossing.rst).
+
 CI runs
 -------
 
-CI (``.ci/run``, which runs ``make test`` step by step) passed on fresh
+CI (``.ci/run``, which runs ``make test`` step by step) ran on fresh
 clones with an empty HOME, with placement at four threads, on these
 commits:
 
@@ -124,7 +136,12 @@ f9565e5  7       0       973 s
 f1da071  7       0       797 s
 bf7a377  7       0       about 1,050 s
 e13d186  7       0       1,137 s
+f5be10f  8       0       1,280 s
+2b5865a  14      1       1,801 s *
 =======  ======  ======  =============
 
-When the run of commit e13d186 was recorded, the commits after it changed
-only the records.
+The run of commit 2b5865a (*) ran on five cores beside a layout run, with
+the final revision's steps added. Its one failure was the base's mutants
+step: the sign-off command's analysis set aside survivor 23 in that run
+and the check passed at 26 of 30, so it reported the pending row as stale.
+Three later runs of the same RTL left 23 a survivor (runs/final_rtl_checks.rst).

@@ -86,5 +86,63 @@ Layout
 The base's global route stage stopped on the fixed RTL when the antenna
 repair placed two diodes inside the padding of pin-field buffers
 (``DPL-0011`` at ``field_buffer30543`` and ``field_buffer30618``, then
-``DPL-0033``). The stage now legalizes after the repair, with an incremental
-global route around it.
+``DPL-0033``). The stage now legalizes after the repair, with an
+incremental global route around it.
+
+``make flow-gds`` on commit 2b5865a then routed the base with no violation
+(4,145 s at 14 threads), and stopped at the trim ECO::
+
+    flow: route, extracted, slow: setup WNS -0.846 ns, TNS -8.254 ns
+    flow: ECO route, extracted, slow: setup WNS -0.780 ns, TNS -5.571 ns
+    flow: ECO route, extracted, fast: hold WNS 0.036 ns, TNS 0.000 ns
+    flow: ECO route, extracted, slow: core_clk register arrivals 2.891 to 3.183 ns, spread 0.292 ns
+    [ERROR FLW-0122] no trim fits every tap within the specification's skew of 0.15 ns
+
+The clock tree was already off at its own stage. Its fifth balance round
+left a spread of 0.161 ns at slow, and the last SRAM round then moved all
+twelve SRAM branches to new taps, whose added load made the registers on
+those taps later: the stage ended at 0.257 ns at slow and 0.171 ns at fast.
+On the earlier RTL the same stage had ended near the bound, and the trim
+ECO brought it to 101 ps. flow/cts.tcl now balances once more after the
+last SRAM round.
+
+The worst setup path after the ECO runs from
+``keystream.engine_result[82]`` to ``keystream.engine_result[123]``. Its
+launch clock is 0.463 ns later than its capture clock, and the launching
+flop (``sg13g2_sdfrbpq_1``) drives 0.290 pF with a slew of 1.820 ns. That
+net crosses an SRAM row and is one of the 578 nets that the ECOs keep as
+routed, so the ECO took back the resize of its driver, as of 8 cells in
+all. A better-balanced tree removes the clock part of this path. Whether
+the rest closes was not known when this record was written.
+
+Global route of both revisions on this RTL, before the tree fix:
+
+=============================  ==============  ==============
+Figure (final global route)    Base            Final
+=============================  ==============  ==============
+Overflow                       0               0
+Setup WNS, slow                -0.118 ns       +0.013 ns
+Hold WNS, fast                 +0.028 ns       +0.019 ns
+Slew and capacitance pins      1 and 1         1 and 0
+Region density, east column    73.4%           78.7%
+=============================  ==============  ==============
+
+With the extra balance round, the run from the tree stage (about 14
+minutes to the final global route) gave:
+
+===============================  ==============  ==============
+Figure                           First run       Tree fix
+===============================  ==============  ==============
+Tree spread, slow / fast (ns)    0.257 / 0.171   0.165 / 0.140
+SRAM advance at slow (ns)        0.625 to 0.761  0.767 to 0.903
+Final global route setup, slow   -0.118 ns       +0.002 ns
+Final global route hold, fast    +0.028 ns       +0.049 ns
+Slew and capacitance pins        1 and 1         1 and 0
+===============================  ==============  ==============
+
+Its detailed route had not ended when this record was written.
+
+The final revision's floorplan check fails on the east column at 78.7%
+against 78.0%, where the earlier RTL placed it at 77.1%. Its cause was not
+analysed, and the final revision's detailed route was not started on this
+RTL.
