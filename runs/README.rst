@@ -109,6 +109,7 @@ reset_crossing, final       final grt   +0.013    0.000     +0.019     0        
 reset_crossing, 2b5865a     detail rt.  -0.846    -8.254    +0.000     -         0      -
 reset_crossing, 2b5865a     ECO route   -0.780    -5.571    +0.036     -         0      -
 reset_crossing, tree fix    final grt   +0.002    0.000     +0.049     0         -      n/a
+reset_crossing, tree fix    detail rt.  -0.441    -2.414    -0.008     -         3040   -
 final_rtl_checks, 649b9b7   bench       -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 

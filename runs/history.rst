@@ -138,10 +138,14 @@ bf7a377  7       0       about 1,050 s
 e13d186  7       0       1,137 s
 f5be10f  8       0       1,280 s
 2b5865a  14      1       1,801 s *
+20303cf  15      0       1,847 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
 the final revision's steps added. Its one failure was the base's mutants
 step: the sign-off command's analysis set aside survivor 23 in that run
 and the check passed at 26 of 30, so it reported the pending row as stale.
-Three later runs of the same RTL left 23 a survivor (runs/final_rtl_checks.rst).
+Three later runs of the same RTL left 23 a survivor (runs/final_rtl_checks.rst),
+as did the CI run of commit 20303cf, also on five cores beside a layout
+run. When that run was recorded, the commits after it changed only the
+records.

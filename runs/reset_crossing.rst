@@ -140,7 +140,16 @@ Final global route hold, fast    +0.028 ns       +0.049 ns
 Slew and capacitance pins        1 and 1         1 and 0
 ===============================  ==============  ==============
 
-Its detailed route had not ended when this record was written.
+Its detailed route (4,353 s at 14 threads) left 412 violations, and 3,040
+after the antenna repair's single pass, which the ECO route stage routes
+again; the first run had left none. On the route's own extraction::
+
+    flow: route, extracted, slow: setup WNS -0.441 ns, TNS -2.414 ns
+    flow: route, extracted, fast: hold WNS -0.008 ns, TNS -0.008 ns
+
+against -0.846 ns and 0.000 ns in the first run. The ECO stage was running
+when this record was written, and its result, the trim ECO and everything
+after it are not known here.
 
 The final revision's floorplan check fails on the east column at 78.7%
 against 78.0%, where the earlier RTL placed it at 77.1%. Its cause was not
