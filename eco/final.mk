@@ -41,7 +41,7 @@ final-root: final-rtl
 # The floorplan copies the outline, rows, macro places and pins from the base's floorplan database, so the two
 # revisions can be laid out side by side; the power grid is built by the base's script on that floorplan.
 FINAL_MAKE = $(MAKE) --no-print-directory -C $(FINAL_ROOT) -f $(CURDIR)/flow/flow.mk SHELL=/bin/bash \
-	FLOW_BUILD=$(FINAL_FLOW) FLOW_FLOORPLAN_SCRIPT=flow/floorplan_final.tcl \
+	FLOW_BUILD=$(FINAL_FLOW) FLOW_FLOORPLAN_SCRIPT=flow/floorplan_final.tcl FLOW_EAST_DENSITY=90 \
 	FLOW_FLOORPLAN_START=$(abspath $(FLOW_FLOORPLAN_ODB))
 
 final-place: final-root $(FLOW_FLOORPLAN_ODB)

@@ -18,7 +18,9 @@ FLOW_PLACED_ODB = $(FLOW_BUILD)/place.odb
 FLOW_PLACE_REPORT = $(FLOW_BUILD)/reports/place.txt
 FLOW_PLACE_PICTURE = $(FLOW_BUILD)/reports/place.png
 FLOW_TRIAL ?=
-FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST) \
+# Density of the partial blockage over the east column at global placement, in percent; empty for none
+FLOW_EAST_DENSITY ?=
+FLOW_ENV = FLOW_TRIAL=$(FLOW_TRIAL) FLOW_EAST_DENSITY=$(FLOW_EAST_DENSITY) FLOW_BUILD=$(FLOW_BUILD) NUM_ENGINES=$(NUM_ENGINES) SYNTH_NETLIST=$(FLOW_SYNTH_NETLIST) \
 	FLOW_FLOORPLAN_START=$(FLOW_FLOORPLAN_START)
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-report check-floorplan \
@@ -85,7 +87,7 @@ $(FLOW_PDN_ODB): $(FLOW_BUILD)/pdn.inputs
 
 # Placement and scan chains
 $(FLOW_BUILD)/place.inputs: $(FLOW_PDN_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS)$(if $(FLOW_EAST_DENSITY), east_density=$(FLOW_EAST_DENSITY)))
 
 $(FLOW_PLACED_ODB): $(FLOW_BUILD)/place.inputs
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)

@@ -90,6 +90,20 @@ create_blockage -region [list $address_x0 $address_gap_y0 $address_x1 $address_g
 lappend channel_blockages [lindex [[ord::get_db_block] getBlockages] end]
 puts "flow: partial blockage at $channel_density% over the frame-address gap from y $address_gap_y0 to $address_gap_y1 um"
 
+# Hold the placer to a lower density in the east column
+# The final revision's frame writer, with its output registers and their checks, filled the column between the
+# bank and the east edge to 78.7% of its rows once placed, over the bound of 78%. Its make passes
+# FLOW_EAST_DENSITY, and a partial blockage at that density over the column then moves part of the frame writer
+# into the mouths of the bank's channels. The base, at 73.4% there, is placed without it.
+if {[info exists ::env(FLOW_EAST_DENSITY)] && $::env(FLOW_EAST_DENSITY) ne ""} {
+  set core [[ord::get_db_block] getCoreArea]
+  set east_box [list $bank_x1 [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] \
+    [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]]
+  create_blockage -region $east_box -max_density $::env(FLOW_EAST_DENSITY)
+  lappend channel_blockages [lindex [[ord::get_db_block] getBlockages] end]
+  puts "flow: partial blockage at $::env(FLOW_EAST_DENSITY)% over the east column, $east_box um"
+}
+
 # Place globally
 puts "flow: global placement at density $place_density"
 global_placement -timing_driven -density $place_density
