@@ -27,15 +27,15 @@ reset-x:
 	tests/xprop/run.sh
 
 # Run the short test suite of CI, with the final revision's RTL checks beside the base's
-test: model-test reset-x final-rtl final-reset-x reset-cross final-reset-cross mutants final-mutants scan-pulse \
-	final-scan-pulse pin-watch final-pin-watch flow-place early check-floorplan
+test: model-test reset-x final-rtl final-reset-x reset-cross final-reset-cross last-reset final-last-reset mutants \
+	final-mutants scan-pulse final-scan-pulse pin-watch final-pin-watch flow-place early check-floorplan
 
 # Build both revisions' layouts and run the project's own checks and every sign-off check
 # Each check runs even after another fails, so that one run gives every figure. The own checks run one after
 # another beside the sign-off runs, and their log is printed after them. The clock check runs after sign-off, on its
 # extraction: beside it, it could only estimate from the global route, which on commit c850072 read 0.407 ns of
 # skew at slow where the extraction gave 1.013 ns.
-SIGNOFF_OWN_CHECKS = reset-x reset-cross check-floorplan check-topmetal2 scan-shift scan-pulse pin-watch pin-watch-netlist
+SIGNOFF_OWN_CHECKS = reset-x reset-cross last-reset check-floorplan check-topmetal2 scan-shift scan-pulse pin-watch pin-watch-netlist
 SIGNOFF_OWN_LOG = $(FLOW_BUILD)/logs/own_checks.log
 SIGNOFF_SPEF = build/signoff/brume/parasitics
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that the record check compares.
@@ -145,3 +145,4 @@ include eco/final.mk
 include flow/handoff.mk
 include tests/faultinject/faultinject.mk
 include tests/resetcross/resetcross.mk
+include tests/lastreset/lastreset.mk

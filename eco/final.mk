@@ -62,7 +62,7 @@ pin-compare: $(FLOW_FINAL_ODB)
 # The base's checks run on the final revision's database, netlist and GDS; the floorplan check measures the final
 # revision as placed.
 FINAL_SIGNOFF_SPEF = build/signoff/brume_final/parasitics
-FINAL_OWN_CHECKS = final-reset-x final-reset-cross final-check-floorplan final-check-topmetal2 final-scan-shift final-scan-pulse \
+FINAL_OWN_CHECKS = final-reset-x final-reset-cross final-last-reset final-check-floorplan final-check-topmetal2 final-scan-shift final-scan-pulse \
 	final-pin-watch final-pin-watch-netlist pin-compare final-fault-inject final-fault-inject-netlist
 
 .PHONY: final-check-floorplan final-check-topmetal2 final-scan-shift final-pin-watch-netlist final-fault-inject \
