@@ -171,7 +171,10 @@ whose global route had no overflow and met hold, with a worst setup slack of
 -0.050 ns at the slow corner before the routed ECOs (flow of commit 1329310
 on the RTL of commit 50a69d5 with the final revision's patch). A region over
 that density has not been shown to route. The base, placed in the same
-outline, reaches 73.4% in the east column.
+outline, reaches 73.4% in the east column. On the current RTL the final
+revision reached 78.7% there, so its placement holds the east column to 90%
+of the placer's density with a partial blockage, which leaves it at 67.8%
+and the north band, now the densest region, at 74.1%.
 
 The keep-out in the south-west corner holds the fuse bank and its
 programming supply. It is blocked for cells and for every routing layer and

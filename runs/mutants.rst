@@ -566,3 +566,58 @@ enable in test mode and must make ``make pin-watch`` print
 commit ead9f6f with these entries read ``PASS faults 2 of 2 items passed,
 133 s``. A first try that looked for the text ``SRAM reads in test mode``
 failed, because the clean run prints that text too, with a count of 0.
+
+Mutant 23 and the CPU limit of its set-aside
+--------------------------------------------
+
+The last landing's CI failed its ``make mutants`` step (commit b0c0922)::
+
+    FAIL  mutants      2 of 3 items passed, 218 s
+            fail pending/all: nothing fails under the pending row brume:mutants:all: remove the row
+            note: all: set aside by rule, without proof, and redrawn: 23. ...
+
+The sign-off command had set mutant 23 (``ghash.last_q`` never reset) aside
+and redrawn it, the redraw was caught, and the base reached 26 of 30, so the
+pending row that covered 25 of 30 was refused. In most runs before, 23 was a
+survivor. The set-aside rests on a proof that the command runs as
+``prlimit --cpu=23 yosys-abc ... pdr`` (mutants/proofs/spread23.log.cmd), and
+the limit stayed at 23 s with ``patience = 8`` in a trial configuration.
+Two runs of ``--only lock,design,bench,mutants`` on commit b0c0922's RTL on
+this machine, about ten minutes apart, gave both outcomes:
+
+=====================  ===========================  ==============
+Run                    spread23.log                 Caught
+=====================  ===========================  ==============
+patience 8, 02:05      ``Property proved``, 27.9 s  26 of 30
+patience 8, 02:15      empty (CPU limit)            25 of 30
+=====================  ===========================  ==============
+
+The time printed is wall time under load, and the proof took about as much
+CPU time as the limit allows, so either verdict can come from any run. No
+change of the design or of the draw may remove a mutant, and no test can
+catch one that changes no output, so the rows of both revisions now start
+with ``tool:``. With such a row and 26 of 30, the command passes the check
+and notes the row (``nothing fails under the pending row brume:mutants:all
+in signoff 1.6d: remove the row if its fault is mended``); with 25 of 30 the
+row covers the item.
+
+``make last-reset`` (tests/lastreset) stands in for the set-aside. It
+builds a miter of the GHASH unit as written against a copy in which
+``last_q`` is a flip-flop without reset, keeping its next-state logic, from
+a start of zeros with every input free, the clock and reset included
+(Yosys ``clk2fflogic``), and proves with ABC's ``pdr`` that the miter's
+output never rises. The copies tie the digest and check outputs off and
+expose the control that loads the datapath (``busy_q``, ``step_q``,
+``chain_q``, ``subkey_loaded_q`` and both carry masks), since every
+datapath register is loaded from the unit's inputs under those signals.
+A first miter with the datapath kept did not end within ten minutes.
+
+=============================================  ==========================================
+Run                                            Result
+=============================================  ==========================================
+``make last-reset``                            63 latches, ``Property proved`` in 0.05 s
+``make final-last-reset``                      71 latches, ``Property proved`` in 0.05 s
+``busy_q`` unreset instead, base and final     ``Output 0 ... was asserted in frame 1``, FAIL
+=============================================  ==========================================
+
+The survivors 4, 16, 17 and 22 stay, within the bar of four.

@@ -6,7 +6,7 @@ brume,bench_verdict_cycles,17
 brume,cell_area_um2,1.02198e+06
 brume,core_area_um2,3.02921e+06
 brume,die_area_um2,3.16037e+06
-brume,excepted_endpoints,11040
+brume,excepted_endpoints,11034
 brume,exceptions,30
 brume,hold_slack_ns,0.066461
 brume,max_delays_ns,8.333
