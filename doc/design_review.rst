@@ -208,10 +208,14 @@ changed the RTL after the freeze or the project's records.
        77.1% in the east column, and its global route had no overflow and
        -0.050 ns of setup slack at slow (flow of commit 1329310). The
        specification now bounds every region at 78%, and the floorplan
-       check measures both revisions as placed against it: base 73.4% and
-       final 77.1% at most. The pending row is gone. The detailed route of
-       the final revision has not run, so the bound rests on the global
-       route alone.
+       check measures both revisions as placed against it. On the RTL of
+       commit 649b9b7 the final revision reached 78.7% in the east column,
+       and its placement now holds that column with a partial blockage at
+       90%: base 73.4% and final 74.1% (north band) at most (commit
+       f80756a). The pending row is gone. The base has been routed at this
+       density and passes every sign-off check but the mutants' tool row;
+       the bound rests on the final revision's global route until its
+       detailed route ends.
    * - The README reads as a run-by-run history.
      - minor
      - The README gives the design, one picture, the targets with the run

@@ -110,6 +110,10 @@ reset_crossing, 2b5865a     detail rt.  -0.846    -8.254    +0.000     -        
 reset_crossing, 2b5865a     ECO route   -0.780    -5.571    +0.036     -         0      -
 reset_crossing, tree fix    final grt   +0.002    0.000     +0.049     0         -      n/a
 reset_crossing, tree fix    detail rt.  -0.441    -2.414    -0.008     -         3040   -
+reset_crossing, tree fix    ECO route   -0.434    -1.233    +0.039     -         0      -
+reset_crossing, tree fix    trim ECO    +0.039    0.000     +0.039     -         0      -
+reset_crossing, eab72fb     sign-off    +0.077    0.000     +0.072     -         0      1,004,918
+final_east, f80756a         final grt   -0.034    -0.195    +0.049     0         -      n/a
 final_rtl_checks, 649b9b7   bench       -         -         -          -         -      -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
@@ -182,7 +186,9 @@ violations after the router's second pass, in a route that had not ended
 (runs/final_signoff.rst). The reset_crossing rows are the base and the
 final revision on the RTL of commit 649b9b7, run on commit 2b5865a: final
 global routes, the base's route and ECO route with their own extraction,
-and the base's final global route after the clock tree fix
+the base's final global route after the clock tree fix, and that run's
+ECO route, trim ECO and sign-off; the final_east row is the final
+revision's final global route with the east column's partial blockage
 (runs/reset_crossing.rst).
 
 The sign-off rows have extracted parasitics at each corner alone, as
@@ -198,7 +204,8 @@ port_paths_final.png that of commit 9fa4c87, eco_rows_final.png that
 of commit c850072, fitted_rc_final.png that of commit 8e00316, and
 eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst) and
 trim_eco_final.png that of commit b6531c0 (trim_eco.rst), and
-base_units.png that of commit 424bb24 (trim_kept_cells.rst), all written by
+base_units.png the base of commit eab72fb on the reset-crossing RTL
+(reset_crossing.rst), all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched
@@ -207,5 +214,7 @@ flow/clock_picture.py and shows each register's clock arrival at the slow
 corner.
 
 signoff.csv is written by the sign-off command itself, from ``make signoff
-SIGNOFF_ARGS=--record`` (commit b6531c0), and its record check compares
-later runs with it.
+SIGNOFF_ARGS=--record`` (commit b6531c0), with the exceptions check's
+figures renewed by ``signoff run signoff/brume.toml -D flow=build/flow
+--only exceptions --record`` on commit eab72fb, and its record check
+compares later runs with it.

@@ -147,11 +147,76 @@ again; the first run had left none. On the route's own extraction::
     flow: route, extracted, slow: setup WNS -0.441 ns, TNS -2.414 ns
     flow: route, extracted, fast: hold WNS -0.008 ns, TNS -0.008 ns
 
-against -0.846 ns and 0.000 ns in the first run. The ECO stage was running
-when this record was written, and its result, the trim ECO and everything
-after it are not known here.
+against -0.846 ns and 0.000 ns in the first run. ``make flow-gds`` went on
+from that route on commit b0c0922's flow (the ECO stage 1,038 s at 14
+threads, the trim ECO 840 s)::
 
-The final revision's floorplan check fails on the east column at 78.7%
-against 78.0%, where the earlier RTL placed it at 77.1%. Its cause was not
-analysed, and the final revision's detailed route was not started on this
-RTL.
+    flow: ECO, extracted, slow: setup WNS -0.434 ns, TNS -1.233 ns
+    flow: ECO, extracted, fast: hold WNS 0.039 ns, TNS 0.000 ns
+    flow: ECO route, extracted, slow: core_clk register arrivals 3.035 to 3.306 ns, spread 0.272 ns
+    flow: trim windows of 0.150 ns from 3.156 ns at slow and 1.299 ns at fast need 35 changed cells
+    flow: trimmed, on the extraction, slow: setup WNS -0.280 ns, TNS -0.769 ns
+    flow: limit round 1: 1 drivers over a limit, 1 sized up, 0 buffered
+    flow: sized, on the extraction, slow: setup WNS 0.041 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: setup WNS 0.039 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.039 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.161 to 3.307 ns, spread 0.146 ns
+    flow: trim ECO, extracted: 0 pins over a slew or capacitance limit
+
+The ECO route cleared the route's 3,040 violations and left none. The
+trim moved 35 taps, after which one driver over its limit was sized up,
+and that sizing took setup from -0.280 ns to +0.041 ns: the worst path
+was the slew of one driver, as in the first run. ``make signoff
+SIGNOFF_REVISIONS=base`` on commit eab72fb then read::
+
+    PASS  slack        42 of 42 items passed, 419 s
+    PASS  drc          3 of 3 items passed, 2216 s
+    PASS  mutants      2 of 2 items passed, 2753 s
+            note: nothing fails under the pending row brume:mutants:all in signoff 1.6d: remove the row if its fault is mended
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 11034, recorded as 11040 (within 0.02)
+    SIGNOFF FAIL brume (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+with setup +0.077 ns at slow and hold +0.072 ns at fast, power 89.5 mW
+and IR drop 0.13%. Every own check passed (skew 0.146 ns at slow and
+0.109 ns at fast, SRAM advance 0.787 to 0.958 ns at slow). The RTL change
+had moved the count of excepted endpoints, so runs/signoff.csv was renewed
+for the exceptions check (``signoff run signoff/brume.toml -D
+flow=build/flow --only exceptions --record``) and the sign-off run again.
+On commit 5c7e135 it read::
+
+    OPEN  mutants      1 of 2 items passed, 2546 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent); ... [open: tool: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN brume (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, levels
+
+with every own check passing. Mutant 23 was set aside in the first of the
+two runs and a survivor in the second (runs/mutants.rst), so neither run
+is a SIGNOFF PASS, and every other check passed in both.
+
+The final revision's east column
+--------------------------------
+
+The final revision's floorplan check failed on the east column at 78.7%
+against 78.0%, where the earlier RTL placed it at 77.1%. The column holds
+the frame writer (14,860 um2 of flops), the output registers (9,907 um2),
+repair buffers (3,959 um2 against the base's 2,847 um2) and the port
+buffers. The flow's density setting cannot move it: with the partial
+blockages counted as fixed area, the global placer raises any target
+below 0.73 to 0.73 (GPL-0302), and trials at 0.57 and 0.54 wrote a
+database identical to the one at 0.60. A partial blockage over the column,
+taken out before legalization like the others, did:
+
+=====================  ============  ==============  ==============
+Region                 None          90% over east   82% over east
+=====================  ============  ==============  ==============
+East column            78.7%         67.8%           62.9%
+North band             74.5%         74.1%           74.7%
+West column            69.2%         68.7%           69.4%
+Channel A / B          41.7 / 44.4%  42.6 / 44.9%    43.4 / 45.1%
+=====================  ============  ==============  ==============
+
+The final revision's make now passes ``FLOW_EAST_DENSITY=90`` (commit
+f80756a). The base is placed without it: its placement run again on that
+commit wrote a database with the same checksum, so none of its later
+stages ran again.
