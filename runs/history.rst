@@ -115,6 +115,15 @@ global route on the new RTL. The base was routed, and its trim ECO
 stopped on the clock spread, so the clock tree stage now balances after
 its last SRAM round (runs/reset_crossing.rst).
 
+Commits f80756a to d518c9a
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base of the current RTL was taken through its ECOs to GDS and passed
+every sign-off check but the mutants, whose rows became ``tool:`` rows
+with a proof of the project's own for mutant 23 (runs/mutants.rst). The
+final revision's placement got a partial blockage over the east column
+for the floorplan check, and was routed (runs/reset_crossing.rst).
+
 CI runs
 -------
 
@@ -139,6 +148,7 @@ e13d186  7       0       1,137 s
 f5be10f  8       0       1,280 s
 2b5865a  14      1       1,801 s *
 20303cf  15      0       1,847 s
+d518c9a  17      0       1,667 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
@@ -147,5 +157,7 @@ step: the sign-off command's analysis set aside survivor 23 in that run
 and the check passed at 26 of 30, so it reported the pending row as stale.
 Three later runs of the same RTL left 23 a survivor (runs/final_rtl_checks.rst),
 as did the CI run of commit 20303cf, also on five cores beside a layout
-run. When that run was recorded, the commits after it changed only the
-records.
+run. The landing CI of commit b0c0922 failed the same way, which led to
+the ``tool:`` rows (runs/mutants.rst). The run of commit d518c9a, on five
+cores beside the final revision's layout run, added the two mutant 23
+proofs and read the base's mutants as open under its tool row at 25 of 30.

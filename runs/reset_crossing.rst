@@ -220,3 +220,37 @@ The final revision's make now passes ``FLOW_EAST_DENSITY=90`` (commit
 f80756a). The base is placed without it: its placement run again on that
 commit wrote a database with the same checksum, so none of its later
 stages ran again.
+
+The final revision's layout of commit 649b9b7's RTL
+----------------------------------------------------
+
+With the east column's blockage, the final global route had no overflow
+and setup at -0.034 ns at slow. Its detailed route (5,812 s at 14 threads)
+left 640 violations after its main passes and 3,330 after the antenna
+repair, with setup at -0.490 ns (TNS -5.073 ns) on its own extraction.
+The ECO (1,462 s) took setup to -0.293 ns and left 24 violations for the
+ECO route, whose register spread was 0.243 ns at slow. The trim moved 30
+taps (spread 0.097 ns), and one driver over its limit was sized, after
+which the trim ECO's own extraction read setup +0.035 ns at slow, hold
++0.051 ns at fast, a spread of 0.100 ns at slow and 0.081 ns at fast and
+no pin over a slew or capacitance limit (925 s). runs/final_units.png
+shows this layout, drawn by flow/picture.py from its final DEF.
+
+``make signoff SIGNOFF_REVISIONS=final SIGNOFF_JOBS=10`` on commit d518c9a
+failed slack in the shift mode, at the slow corner::
+
+    recovery/shift/slow_1p08V_125C: -0.413 ns, core_rst_n to cipher_block[16]$_DFFE_PN0P_/RESET_B
+    467 of 5259 endpoints miss, 49.12 ns in total
+
+In the shift mode every reset synchronizer passes its port straight to the
+flip-flops, so this path runs from the ``core_rst_n`` port through the
+test-mode select and the whole core reset tree, under the port's maximum
+delay of one core period. The flow repairs it only at placement, where the
+test pins are freed, and its later stages time the functional mode alone.
+Every other check that had ended passed (frozen, LVS, IR drop, gate-level
+simulation, routing and electrical among them), and the mutants were open
+under their tool row. The session ended before the DRC, faults, goals and
+record checks and the own checks had finished, and that machine's build
+folder was not kept, so the run left no figures beyond these lines. The
+RTL change of the next section replaced this layout before it was looked
+into further.
