@@ -35,7 +35,8 @@ Reset           Minimum asserted length
                 (133 ns at the nominal clocks)
 ``cfg_rst_n``   8 periods of the slower of ``core_clk`` and ``cfg_clk``
                 (133 ns at the nominal clocks)
-``hresetn``     4 ``hclk`` cycles (40 ns)
+``hresetn``     4 ``hclk`` cycles and 4 ``core_clk`` cycles, whichever is
+                longer (40 ns at the nominal clocks)
 ==============  ================================================================
 
 All clocks run during reset. ``cfg_clk`` must run continuously, since a word

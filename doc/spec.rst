@@ -199,7 +199,8 @@ Clock          Period (ns)   Domain
 =============  ============  ===================================================
 
 The clocks are mutually asynchronous. Every crossing is a two-stage
-synchronizer, a Gray-coded FIFO pointer or a bus qualified by a synchronized
+synchronizer (three stages for the control requests, see `Resets`_), a
+Gray-coded FIFO pointer or a bus qualified by a synchronized
 handshake, and is bounded by a maximum delay of one core period with the hold
 check cut.
 
@@ -244,46 +245,81 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in each domain that they reset. ``hresetn`` is
-released synchronously to ``hclk`` by the AHB system, so it resets the
-``hclk`` logic directly and is synchronized only where it enters the core
-domain.
+asserted and released synchronously to ``hclk`` by the AHB system, so it
+resets the ``hclk`` logic directly and is synchronized only where it enters
+the core domain. There it has two synchronizers: the snapshot registers take
+it at once, and the request registers of the control crossing take it only
+at ``core_clk`` edges.
 
-==============  ============  =====================================================
-Reset           Clock         Registers released by the synchronizer
-==============  ============  =====================================================
-``core_rst_n``  ``core_clk``  Every ``core_clk`` register outside the control
-                              crossing, and the crossing's action register
-``core_rst_n``  ``cfg_clk``   The ``cfg_ready`` register, which ``cfg_rst_n``
-                              also holds
-``cfg_rst_n``   ``cfg_clk``   The port side's synchronizers, reset handshake
-                              and ``cfg_ready`` register
-``hresetn``     ``core_clk``  The core half of the control crossing, but for its
-                              action register
-==============  ============  =====================================================
+==============  ============  ========  ==========================================
+Reset           Clock         Asserts   Registers
+==============  ============  ========  ==========================================
+``core_rst_n``  ``core_clk``  At once   Every ``core_clk`` register outside the
+                                        control crossing, and the crossing's
+                                        action register
+``core_rst_n``  ``cfg_clk``   At once   The ``cfg_ready`` register, which
+                                        ``cfg_rst_n`` also holds
+``cfg_rst_n``   ``cfg_clk``   At once   The port side's synchronizers, reset
+                                        handshake and ``cfg_ready`` register
+``hresetn``     ``hclk``      At edge   Every ``hclk`` register
+``hresetn``     ``core_clk``  At once   The snapshot registers of the control
+                                        crossing
+``hresetn``     ``core_clk``  At edge   The request synchronizer, its third
+                                        stage and the request detector
+==============  ============  ========  ==========================================
 
-Every register is therefore released on an edge of its own clock. In test
-mode each synchronizer passes its reset port straight to its registers.
+Every register is therefore released on an edge of its own clock. A
+synchronizer that asserts at the edge samples its reset port as data in both
+stages, so it asserts two or three edges after the port. In test mode each
+synchronizer passes its reset port straight to its registers.
 
-An asserted reset clears its registers at once, between clock edges, so a
+A reset that asserts at once clears its registers between clock edges. A
 register that one reset clears must not drive a register of another reset
-domain, or one without reset, whose value outlives the reset. Two registers
-are arranged for this:
+domain, or one without reset, whose value outlives the reset. The table
+lists every such path and why it holds. Paths into the first stage of a
+synchronizer are left out, since that stage is built to sample a value that
+changes at any time.
 
-- The control crossing's action register, which drives the rollback and
-  counter-clear requests, is reset by ``core_rst_n`` with every register that
-  takes them. ``hresetn`` then cannot end an action pulse in mid-cycle, so an
-  action takes effect whole or not at all.
-- The port pin registers have no reset and are the only write controls of the
-  FIFO. ``cfg_rst_n`` then cannot cut a write, and a word taken before it is
-  written whole at the next edge. ``cfg_ready``, which the reset clears at
-  once, lets no further word in.
+=====================  ==============================  =============================================
+Cleared at once by     Receiver                        Why the path holds
+=====================  ==============================  =============================================
+``core_rst_n``         Data path registers without     Every slot is discarded, the key is read again
+                       reset and the SRAMs             and H recomputed, so each value is loaded
+                                                       again before it is used.
+``core_rst_n``         FIFO release pointer (no        The port's reset handshake clears both
+                       reset)                          pointers again before either side runs.
+``core_rst_n``         Snapshot bus (``hresetn``)      A snapshot taken as the reset asserts can mix
+                                                       bits from before and after it. The snapshot is
+                                                       renewed within its age (8 ``hclk`` plus 6
+                                                       ``core_clk`` cycles, 130 ns), which is shorter
+                                                       than the reset's minimum length, and the
+                                                       interface allows reads within that age to show
+                                                       bits from before the reset.
+``core_rst_n``,        Port pin registers (no reset)   The valid pin register samples the take
+``cfg_rst_n``                                          condition, which holds ``cfg_ready`` and the
+                                                       handshake's run state. Under a reset both only
+                                                       fall, so it can take no word that the host did
+                                                       not see accepted, and it has a full
+                                                       ``cfg_clk`` cycle to settle before the FIFO
+                                                       writes the word whole or not at all.
+``cfg_rst_n``          FIFO write pointer and memory   The pointer clear can pulse only while the
+                       (no reset)                      core side has stopped and pops nothing, and the
+                                                       reset handshake clears both pointers again
+                                                       before either side runs.
+``hresetn``            Snapshot capture (``hclk``)     Both sides are cleared by ``hresetn`` and held
+                                                       while it is asserted.
+=====================  ==============================  =============================================
 
-Elsewhere a value cut by a reset is discarded or cleared again before it is
-used: the data path registers without reset are reloaded before use, and a
-FIFO pointer cut in mid-step is cleared again by the port's reset handshake
-below before either side runs. A status snapshot taken as ``core_rst_n`` is
-asserted can mix bits from before and after the reset, which the interface
-allows for reads within the snapshot age.
+The control crossing's action register, which drives the rollback and
+counter-clear requests, is reset by ``core_rst_n`` with every register that
+takes them, so ``hresetn`` cannot end an action pulse in mid-cycle. The
+registers it samples take ``hresetn`` only at ``core_clk`` edges, so its
+input changes only just after an edge and settles within the cycle. A
+request is then taken whole or not at all, and ``hresetn`` alone is never
+taken as a request. Because ``hresetn`` clears the request toggle at once
+but the request registers up to three edges later, the toggle passes a third
+stage after the synchronizer, which holds a cleared toggle back until the
+detector has been cleared too.
 
 Each side of the configuration port learns of the other side's reset through
 a synchronizer. The core side then stops popping and aborts the segment in

@@ -21,10 +21,12 @@ module brume_control_sync (
 );
 
   logic         core_half_rst_n;
+  logic         request_rst_n;
   logic [1:0]   action_write;
   logic [1:0]   request_toggle_q;
   logic [1:0]   request_ack_sync;
   logic [1:0]   request_sync;
+  logic [1:0]   request_stage3_q;
   logic [1:0]   request_seen_q;
   logic [1:0]   action_q;
   logic         snapshot_toggle_q;
@@ -36,12 +38,24 @@ module brume_control_sync (
 
   // Synchronize hresetn for the core half
   // The core half is reset by hresetn alone. A core reset then cannot make
-  // it see an old request toggle as new and repeat an action.
+  // it see an old request toggle as new and repeat an action. The snapshot
+  // registers, which only hclk registers under hresetn capture, take the
+  // reset at once.
   brume_reset_sync core_half_reset (
     .clk       (core_clk),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
     .rst_n_out (core_half_rst_n)
+  );
+
+  // The request registers, which the action register samples, take hresetn
+  // only at core_clk edges. The action register's input then changes only
+  // just after an edge, and settles within the cycle.
+  brume_reset_sync #(.EDGE_ASSERT(1'b1)) request_reset (
+    .clk       (core_clk),
+    .rst_n_in  (hresetn),
+    .test_mode (test_mode),
+    .rst_n_out (request_rst_n)
   );
 
   // Launch requests
@@ -58,32 +72,44 @@ module brume_control_sync (
   end
 
   // Carry requests into core
+  // hresetn clears the toggles at once, while the request reset takes it up
+  // to three edges later. A third stage holds a cleared toggle back until
+  // that reset has cleared the detector too, so a reset is never seen as a
+  // request.
   brume_sync #(.WIDTH(2)) request_core_sync (
     .clk   (core_clk),
-    .rst_n (core_half_rst_n),
+    .rst_n (request_rst_n),
     .d     (request_toggle_q),
     .q     (request_sync)
   );
 
+  always_ff @(posedge core_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      request_stage3_q <= 2'b00;
+    end else begin
+      request_stage3_q <= request_sync;
+    end
+  end
+
   // Detect requests in core
-  always_ff @(posedge core_clk or negedge core_half_rst_n) begin
-    if (!core_half_rst_n) begin
+  always_ff @(posedge core_clk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       request_seen_q <= 2'b00;
     end else begin
-      request_seen_q <= request_sync;
+      request_seen_q <= request_stage3_q;
     end
   end
 
   // Launch actions in core
   // The action register is reset by the core reset, which also resets every
-  // register that takes the action. hresetn asserted between edges then
-  // cannot cut a pulse that those registers are capturing, so an action takes
+  // register that takes the action, so hresetn cannot end an action pulse in
+  // mid-cycle. Its input changes only at core_clk edges, so an action takes
   // effect whole or not at all.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       action_q <= 2'b00;
     end else begin
-      action_q <= request_sync ^ request_seen_q;
+      action_q <= request_stage3_q ^ request_seen_q;
     end
   end
 

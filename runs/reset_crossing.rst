@@ -254,3 +254,57 @@ record checks and the own checks had finished, and that machine's build
 folder was not kept, so the run left no figures beyond these lines. The
 RTL change of the next section replaced this layout before it was looked
 into further.
+
+Request registers reset at core_clk edges
+-----------------------------------------
+
+The action register moved the crossing to its input, ``request_sync ^
+request_seen_q``, and ``hresetn`` cleared both of those registers at once
+through the core half's reset synchronizer. After any ``CONTROL.ROLLBACK``
+or ``CLEAR_COUNTS`` both rest at 1, so a reset that reaches one of them some
+picoseconds before the other makes the exclusive OR pulse, and a
+``core_clk`` edge inside the pulse takes an action that nobody wrote. With
+a request in flight the input changed between edges, so the action
+register could go metastable with only the setup slack of its receivers to
+settle.
+
+The request synchronizer, a new third stage and the detector now take
+``hresetn`` from a synchronizer whose two stages sample it as data, so they
+clear only just after a ``core_clk`` edge. The toggle on the ``hclk`` side
+still clears at once, and the request reset can take up to three edges, so
+the third stage holds a cleared toggle back until the detector is cleared
+too. The snapshot registers keep the synchronizer that asserts at once,
+since only ``hclk`` registers under ``hresetn`` capture them. The minimum
+length of ``hresetn`` is now also four ``core_clk`` cycles, which the
+nominal 40 ns covers. Every path from a register that a reset clears at
+once into another reset domain or a register without reset was listed
+again, with its reason, in the specification's Resets section and in the
+crossing entries.
+
+Two cases join the reset-crossing test. Case C leaves the request toggles
+at 1 (a ``ROLLBACK`` write and a ``core_rst_n`` pulse, or a
+``CLEAR_COUNTS`` write with the counters at 8), holds ``request_seen_q`` at
+its old value for 30 ps after its reset falls, as a slower reset branch
+would, and asserts ``hresetn`` alone at offsets from 60 ps before to 20 ps
+after a ``core_clk`` edge. Case D asserts ``hresetn`` 3 ns after each edge
+of a request's crossing and watches the action register's input. On the
+RTL before the change (commit d518c9a, with the test's defines naming its
+reset and action input)::
+
+    case C: ROLLBACK fails at 25, 20, 15, 10 and 5 ps before the edge: zeroize_req 1, STATUS 00000263
+    case C: CLEAR_COUNTS fails at 25, 15 and 5 ps before the edge: counters 8/8/8 to 0/0/0
+    case C: 21 offsets checked, 8 failed
+    case D: the action register's input changed to 00 at 94558.551 ns, 3.000 ns after the core_clk edge
+    case D: 4 changes checked, 1 off an edge
+    reset_cross: 2 passed, 2 failed
+
+On the changed RTL every offset of case C kept ``zeroize_req`` at 0,
+``STATUS`` at 0x00000007 and the counters at 8, and case D took the
+rollback whole when ``hresetn`` came with the toggle in the synchronizer's
+second or third stage and not at all before that, with no change of the
+action register's input off an edge (``reset_cross: 4 passed, 0 failed``,
+on both revisions' RTL). The zero-delay offsets of 30 ps and 0 ps before
+the edge pass on the old RTL too, since there the hold ends, or the reset
+falls, in the same instant as the edge. The crossings check passed on a
+netlist of the base's placement (18 of 18). The bench, the four-state
+reset check and the mutant 23 proof passed.

@@ -48,10 +48,17 @@ reason = "The core's port-open level (key and H ready, no rollback, no scan lock
 # Control requests and status snapshot handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["control_sync.request_core_sync.d", "control_sync.request_ack_hclk_sync.d"]
+from = ["control_sync.request_core_sync.d"]
+modes = ["func"]
+stages = 3
+reason = "Each CONTROL action crosses into core_clk as a toggle, one bit for each action, through a synchronizer of three stages. The third stage holds a toggle that hresetn cleared at once back until the request reset, which asserts only at core_clk edges, has cleared the detector too. A new write of an action merges with one still in flight."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control_sync.request_ack_hclk_sync.d"]
 modes = ["func"]
 stages = 2
-reason = "Each CONTROL action crosses into core_clk as a toggle, one bit for each action, and its acknowledge toggles back into hclk, each through a two-stage synchronizer. A new write of an action merges with one still in flight."
+reason = "The acknowledge of each CONTROL action toggles back into hclk through a two-stage synchronizer."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,21 +73,21 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["core_reset.stage1_q", "core_reset.stage2_q", "input_unit.core_reset_synchronizer.stage1_q", "input_unit.core_reset_synchronizer.stage2_q"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets: on core_clk for the core, and on cfg_clk for cfg_ready_q, which closes the port while the core is in reset. On assertion, the registers it clears reach no register of another reset domain whose value outlives the reset: the control crossing's action register is reset with them, the FIFO pointers and data path registers without reset are cleared again by the port's reset handshake or reloaded before use, and a status snapshot taken at that moment falls within the snapshot age that the interface allows to show bits from before the reset."
+reason = "core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets: on core_clk for the core, and on cfg_clk for cfg_ready_q, which closes the port while the core is in reset. On assertion, the registers it clears reach no register of another reset domain whose value outlives the reset: the control crossing's action register is reset with them, the FIFO release pointer and the data path registers without reset are cleared again by the port's reset handshake or reloaded before use, a status snapshot taken at that moment is renewed within the snapshot age, which is shorter than the reset's minimum length, and cfg_ready only falls, so the valid pin register, which samples it, takes no word that the host did not see accepted and settles within a full cfg_clk cycle before the FIFO write."
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["input_unit.cfg_reset_synchronizer.stage1_q", "input_unit.cfg_reset_synchronizer.stage2_q"]
 modes = ["func"]
-reason = "cfg_rst_n is asserted asynchronously and released through the two-flop reset synchronizer on cfg_clk. On assertion it clears cfg_ready at once, while the FIFO's only write controls are the pin registers, which have no reset, so a word taken before the reset is written whole at the next edge. A pointer clear that the reset cuts is repeated by the reset handshake before either side runs."
+reason = "cfg_rst_n is asserted asynchronously and released through the two-flop reset synchronizer on cfg_clk. On assertion it clears cfg_ready at once, while the FIFO's only write controls are the pin registers, which have no reset, so a word taken before the reset is written whole at the next edge. The take condition that the valid pin register samples only falls under the reset, so it takes no word that the host did not see accepted and settles within a full cfg_clk cycle. The pointer clear can pulse only while the core side has stopped popping, and the reset handshake repeats it before either side runs."
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["control_sync.core_half_reset.stage1_q", "control_sync.core_half_reset.stage2_q"]
+to = ["control_sync.core_half_reset.stage1_q", "control_sync.core_half_reset.stage2_q", "control_sync.request_reset.stage1_q"]
 modes = ["func"]
-reason = "hresetn is released synchronously to hclk by the AHB system and resets the hclk logic directly. Where it enters the core half of the control crossing, it is released through a two-flop reset synchronizer on core_clk. On assertion the core half reaches the core only through the action register, which core_rst_n alone resets, so an action already launched completes its cycle; the snapshot registers are captured only by hclk registers, which hresetn clears at the same moment."
+reason = "hresetn is asserted and released synchronously to hclk by the AHB system and resets the hclk logic directly. It enters the core half of the control crossing through two synchronizers on core_clk. The snapshot registers take it at once and are captured only by hclk registers, which hresetn clears at the same moment. The request synchronizer, its third stage and the detector take it through a synchronizer whose two stages sample it as data, so they clear only just after a core_clk edge. The action register, which core_rst_n alone resets, samples the detector, so its input changes only at core_clk edges and an action is taken whole or not at all."
 
 # Held data
 [[crossing]]

@@ -5,6 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 time_limit=${RESETCROSS_TIMEOUT:-1800}
+cases=4
 
 fail() {
   echo "reset_cross: FAIL $*"
@@ -49,15 +50,24 @@ mkdir -p "$build"
 rm -f "$build/reset_cross.vvp" "$build/run.log"
 echo "reset_cross: RTL $rtl, build folder $build"
 
+# Take the bench's defines, each a -DNAME=value word with no space inside
+# Older RTL names the request reset and the action input differently, so the
+# bench takes them from RESETCROSS_REQUEST_RESET and RESETCROSS_ACTION_INPUT.
+read -r -a defines <<< "${RESETCROSS_DEFINES:-}"
+for define in "${defines[@]}"; do
+  [[ "$define" =~ ^-D[A-Za-z_][A-Za-z0-9_]*(=.+)?$ ]] || fail "cannot parse \"$define\" in RESETCROSS_DEFINES"
+done
+[ ${#defines[@]} -eq 0 ] || echo "reset_cross: defines ${defines[*]}"
+
 # Compile the RTL with the kit's cell and SRAM models
 echo "reset_cross: compiling"
 start=$(date +%s)
-iverilog -g2012 -DFUNCTIONAL -o "$build/reset_cross.vvp" -s reset_cross_tb "${models[@]}" "$rtl"/*.sv \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -o "$build/reset_cross.vvp" -s reset_cross_tb "${models[@]}" "$rtl"/*.sv \
   "${bench[@]}" > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; fail "compile, see $build/compile.log"; }
 [ -f "$build/reset_cross.vvp" ] || fail "the compile left no $build/reset_cross.vvp"
 echo "reset_cross: compiled in $(( $(date +%s) - start )) s"
 
-# Simulate both cases
+# Simulate the cases
 echo "reset_cross: simulating, at most $time_limit s"
 start=$(date +%s)
 set +e
@@ -71,5 +81,5 @@ echo "reset_cross: simulated in $(( $(date +%s) - start )) s"
 # Pass only on the closing line of a finished run
 grep -q "^reset_cross: [0-9]* passed, [0-9]* failed$" "$build/run.log" || fail "the run printed no closing line"
 closing=$(grep "^reset_cross: [0-9]* passed, [0-9]* failed$" "$build/run.log" | tail -n 1)
-grep -qx "reset_cross: 2 passed, 0 failed" "$build/run.log" || fail "the bench closed with \"$closing\", both cases must pass"
+[ "$closing" = "reset_cross: $cases passed, 0 failed" ] || fail "the bench closed with \"$closing\", all $cases cases must pass"
 echo "reset_cross: PASS"
