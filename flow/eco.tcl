@@ -167,6 +167,20 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 read_constraints func
+
+# Repair the reset ports' paths of the shift mode
+# In test mode every reset synchronizer passes its port straight to its registers, so each reset port drives its
+# whole reset tree under the port's maximum delay of one core period. The functional mode holds that select. On the
+# final revision's route of commit 649b9b7's RTL, which this stage repaired in the functional mode alone, sign-off
+# read -0.413 ns of recovery in the shift mode (core_rst_n to 467 of 5,259 registers). With test_mode free the
+# functional constraints time those paths under the same bound. A false path from test_mode itself keeps its own
+# arrival out of the repair, since no mode times it: case analysis holds it in both. The false path stays for the
+# rest of the stage, where case analysis holds test_mode again.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+report_slack "route, repaired, test_mode free"
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+read_constraints func
 unset_dont_touch $kept_sta_nets
 
 # Take back the resizes on the kept nets
@@ -290,4 +304,7 @@ dict for {corner scale} $spef_scale {
 }
 unset spef_text
 report_slack "ECO, extracted"
+unset_case_analysis [get_ports test_mode]
+report_slack "ECO, extracted, test_mode free"
+read_constraints func
 close $summary
