@@ -294,6 +294,7 @@ while ``core_rst_n`` is asserted              ``STATUS.PORT_OPEN`` reads 1.
 ``hresetn`` alone                             The data path runs on. Pending ``CONTROL``
                                               requests are lost, and one that is reaching
                                               the core takes effect whole or not at all.
+                                              No action is taken that was not written.
                                               The snapshot reads 0 until renewed.
 An alarm in the cycle where a segment         The rollback wins: the slot is discarded, never
 verifies (final revision)                     sent and not counted in ``VERIFIED_COUNT``.
