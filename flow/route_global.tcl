@@ -61,6 +61,23 @@ proc full_route {summary report rounds} {
 set overflow [full_route $summary $build/reports/grt_congestion.rpt $route_rounds]
 note $summary "global route overflow: $overflow"
 
+# Repair the reset ports' paths of the shift mode
+# In test mode every reset synchronizer passes its port straight to its registers, so each reset port drives its
+# whole reset tree, under the port's maximum delay of one core period from the mean register clock arrival. Before
+# the tree that budget is a whole period, and placement left the core reset's tree as chains of sg13g2_buf_1 behind
+# an sg13g2_buf_1 port buffer (0.83 ns at 1.13 ns slew): on the final revision's tree of the current RTL the port
+# reached its registers at -0.057 ns in the shift mode, and after the route of the RTL before it sign-off read
+# -0.413 ns. The functional mode holds that select, so its repairs never see these paths. With test_mode free the
+# functional constraints time them under the same bound, and a false path from test_mode itself keeps its own
+# arrival, which case analysis holds in every mode, out of the repair. The false path stays, since case analysis
+# holds test_mode again afterwards.
+proc repair_reset_ports {} {
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+  repair_timing -setup -skip_buffer_removal -verbose
+  read_constraints func
+}
+
 # Repair with route parasitics
 # Only a route that fits is worth repairing. Hold is repaired with the test pins free, as in the tree stage.
 # Routed nets came out longer than their global routes: on commit 06e26fb sign-off found capacitance over the limit
@@ -84,6 +101,7 @@ if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -verbose
   read_constraints func
+  repair_reset_ports
   global_route -start_incremental
   detailed_placement
   utl::teeStringBegin
@@ -139,6 +157,7 @@ if {$overflow == 0} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05 -verbose
   read_constraints func
+  repair_reset_ports
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion
