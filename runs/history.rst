@@ -149,6 +149,7 @@ f5be10f  8       0       1,280 s
 2b5865a  14      1       1,801 s *
 20303cf  15      0       1,847 s
 d518c9a  17      0       1,667 s
+31cbbb4  17      0       2,176 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
@@ -160,4 +161,6 @@ as did the CI run of commit 20303cf, also on five cores beside a layout
 run. The landing CI of commit b0c0922 failed the same way, which led to
 the ``tool:`` rows (runs/mutants.rst). The run of commit d518c9a, on five
 cores beside the final revision's layout run, added the two mutant 23
-proofs and read the base's mutants as open under its tool row at 25 of 30.
+proofs and read the base's mutants as open under its tool row at 25 of 30. The run of commit 31cbbb4, on six
+cores beside both revisions' global routes, ran the reset-crossing test
+with its cases C and D.

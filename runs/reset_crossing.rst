@@ -308,3 +308,23 @@ the edge pass on the old RTL too, since there the hold ends, or the reset
 falls, in the same instant as the edge. The crossings check passed on a
 netlist of the base's placement (18 of 18). The bench, the four-state
 reset check and the mutant 23 proof passed.
+
+Both revisions were laid out again on this RTL with ``make flow-gds`` and
+``make final-gds`` side by side (commit 31cbbb4, detailed route at 8 and 7
+threads). The tree stage of the final revision left the core reset's
+shift-mode path at -0.057 ns (a probe of its database with the shift
+constraints and placement parasitics): ``core_rst_n`` entered through an
+sg13g2_buf_1 at 1.13 ns slew and reached ``tag.expected_inverse_q[31]``
+through a chain of sg13g2_buf_1. The global route stage and the ECO now
+end each setup repair with one in which ``test_mode`` is free. In the
+final revision's first round that repair read -0.155 ns at the same
+register and sized one cell up (+0.016 ns); in the base's it found no
+violation in the first round and three in the second::
+
+    base,  final global route, slow: setup WNS 0.019 ns; fast: hold WNS 0.006 ns; overflow 0
+    final, global route,       slow: setup WNS 0.020 ns; fast: hold WNS 0.053 ns; overflow 0
+    final, final global route, slow: setup WNS -0.379 ns, TNS -0.379 ns; fast: hold WNS 0.040 ns; overflow 0
+
+The final revision's one miss is ``counters.verdict_valid`` to the
+enable of ``staging.slot[0].low.memory``, whose last repeater drives
+0.95 ns of wire into the bank; it is left to the ECO on the route.
