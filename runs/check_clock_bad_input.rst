@@ -104,3 +104,21 @@ Not run
 No database passes the clock tree check yet, so its passing branch has not
 been seen. No SPEF exists, so the check has not read extracted parasitics.
 The IR drop with these feed points has not been run.
+
+Request reset through its clear
+-------------------------------
+
+The clock check also times the control crossing's request reset through
+the request registers' clear to the action register, with OpenSTA's clear
+arc search on. On the base's final global route of commit 31cbbb4, at the
+slow corner with global-route parasitics (``CHECK_ODB=build/flow/grt_final.odb
+CHECK_CORNER=slow``), it read::
+
+    check: ok   slow: request reset through the clear to the action register, setup slack 4.595 ns over 2 paths
+    check: ok   slow: request reset through the clear to the action register, hold slack 1.714 ns over 2 paths
+
+With ``CHECK_CLEAR_ARCS=0``, the timer's default, it found no path and
+failed::
+
+    check: FAIL slow: request reset through the clear to the action register: no max path, with the clear arc search at 0
+    check: FAIL slow: request reset through the clear to the action register: no min path, with the clear arc search at 0

@@ -137,6 +137,37 @@ if {[llength $advances]} {
   puts "check: $corner: SRAM clock advance least [ns [tcl::mathfunc::min {*}$advances]] ns, greatest [ns [tcl::mathfunc::max {*}$advances]] ns over [llength $advances] SRAMs"
 }
 
+# Time the request reset through the request registers' clear
+# The request registers of the control crossing clear just after the core_clk edge at which their reset
+# synchronizer asserts, and the action register samples them at the next edge. OpenSTA searches no clear arc
+# unless asked, so sign-off times only the reset's recovery at those registers, and this check times the clear
+# through to the action register. Synthesis names the action register after its outputs, and the repairs can
+# clone the reset register. CHECK_CLEAR_ARCS=0 leaves the search off, for a run that must fail.
+set clear_search [expr {[info exists ::env(CHECK_CLEAR_ARCS)] ? $::env(CHECK_CLEAR_ARCS) : 1}]
+set sta_preset_clear_arcs_enabled $clear_search
+set reset_registers [get_cells -quiet {control_sync.request_reset.stage2_q*}]
+set action_registers [get_cells -quiet {control_sync.rollback_request* clear_counts_request*}]
+if {![llength $reset_registers] || [llength $action_registers] != 2} {
+  fail "found [llength $reset_registers] request reset registers and [llength $action_registers] action registers, not at least 1 and 2"
+} else {
+  foreach side {max min} {
+    set paths [find_timing_paths -from $reset_registers -to $action_registers -path_delay $side \
+      -group_path_count 10 -endpoint_path_count 1]
+    set text "$corner: request reset through the clear to the action register"
+    if {![llength $paths]} {
+      fail "$text: no $side path, with the clear arc search at $clear_search"
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    if {$worst < 0} {
+      fail "$text, $check slack [ns $worst] ns over [llength $paths] paths"
+    } else {
+      puts "check: ok   $text, $check slack [ns $worst] ns over [llength $paths] paths"
+    }
+  }
+}
+
 # Report the verdict
 if {$failures} {
   puts "check: $corner: $failures checks failed"
