@@ -328,3 +328,11 @@ violation in the first round and three in the second::
 The final revision's one miss is ``counters.verdict_valid`` to the
 enable of ``staging.slot[0].low.memory``, whose last repeater drives
 0.95 ns of wire into the bank; it is left to the ECO on the route.
+
+The two detailed routes ran side by side at 8 and 7 threads and were much
+slower than one route at 14 threads: the base's first three iterations
+took 56, 46 and 43 minutes, and the final revision's first two 84 and 68
+minutes. When the session ended, the base's route had finished six
+iterations (2,909 violations) and the final revision's four (578
+violations), and neither had reached its ECO. Runs in the same outline
+route one revision at a time at 14 threads.
