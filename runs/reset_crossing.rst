@@ -332,7 +332,9 @@ enable of ``staging.slot[0].low.memory``, whose last repeater drives
 The two detailed routes ran side by side at 8 and 7 threads and were much
 slower than one route at 14 threads: the base's first three iterations
 took 56, 46 and 43 minutes, and the final revision's first two 84 and 68
-minutes. When the session ended, the base's route had finished six
-iterations (2,909 violations) and the final revision's four (578
-violations), and neither had reached its ECO. Runs in the same outline
-route one revision at a time at 14 threads.
+minutes. The base's route ended after 12,236 s with 2,909 violations
+after its antenna repair (4 nets still breaking the antenna rules), and
+its database was saved; its ECO was stopped with the session before its
+first report. The final revision's route had finished four iterations
+(578 violations). Runs in the same outline route one revision at a time
+at 14 threads.
