@@ -209,7 +209,7 @@ Bit    Name                Action when written with 1
 =====  ==================  ========================================================
 
 A request reaches the core at most 5 ``core_clk`` cycles after the end of its
-data phase.
+data phase, or 7 after ``hresetn`` is released, whichever is later.
 
 ``STATUS`` bits:
 
