@@ -4,6 +4,8 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
 # Detailed routing runs on its own count, the most cores that the machine can give one run.
 FLOW_ROUTE_THREADS ?= 14
+# The ECO stages after it have their own count, so that one revision's ECOs can run beside the other's route.
+FLOW_ECO_THREADS ?= $(FLOW_ROUTE_THREADS)
 NUM_ENGINES ?= 2
 
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
@@ -211,19 +213,19 @@ $(FLOW_ROUTE_SPEF): $(FLOW_BUILD)/extract.inputs
 	$(call flow_run,extract,$(FLOW_OPENROAD) flow/extract.tcl)
 
 $(FLOW_BUILD)/eco.inputs: $(FLOW_ROUTE_ODB) $(FLOW_ROUTE_SPEF) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ECO_THREADS))
 
 $(FLOW_ECO_ODB): $(FLOW_BUILD)/eco.inputs
-	$(call flow_run,eco,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco.tcl)
+	$(call flow_run,eco,openroad -threads $(FLOW_ECO_THREADS) -no_init -no_splash -exit flow/eco.tcl)
 
 # Route the ECO's leftovers in a session of their own
 FLOW_ECO_ROUTE_ODB = $(FLOW_BUILD)/eco_route.odb
 
 $(FLOW_BUILD)/eco_route.inputs: $(FLOW_ECO_ODB) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ECO_THREADS))
 
 $(FLOW_ECO_ROUTE_ODB): $(FLOW_BUILD)/eco_route.inputs
-	$(call flow_run,eco_route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco_route.tcl)
+	$(call flow_run,eco_route,openroad -threads $(FLOW_ECO_THREADS) -no_init -no_splash -exit flow/eco_route.tcl)
 
 # Extraction of the ECO's route, and the clock trim and sizing ECO on it
 FLOW_ECO_ROUTE_SPEF = $(FLOW_BUILD)/eco_route.spef
@@ -240,10 +242,10 @@ $(FLOW_ECO_ROUTE_SPEF): $(FLOW_BUILD)/extract_eco.inputs
 	$(call flow_run,extract_eco,$(FLOW_OPENROAD) flow/extract_eco.tcl)
 
 $(FLOW_BUILD)/eco_trim.inputs: $(FLOW_ECO_ROUTE_ODB) $(FLOW_ECO_ROUTE_SPEF) flow-always
-	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_trim.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ROUTE_THREADS))
+	$(call flow_inputs,$(filter-out flow-always,$^) flow/eco_trim.tcl flow/clock.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_ECO_THREADS))
 
 $(FLOW_ECO_TRIM_ODB): $(FLOW_BUILD)/eco_trim.inputs
-	$(call flow_run,eco_trim,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/eco_trim.tcl)
+	$(call flow_run,eco_trim,openroad -threads $(FLOW_ECO_THREADS) -no_init -no_splash -exit flow/eco_trim.tcl)
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_ECO_TRIM_ODB) flow-always
 	$(call flow_inputs,$(filter-out flow-always,$^) flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),threads=$(FLOW_THREADS))
