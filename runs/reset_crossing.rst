@@ -338,3 +338,84 @@ its database was saved; its ECO was stopped with the session before its
 first report. The final revision's route had finished four iterations
 (578 violations). Runs in the same outline route one revision at a time
 at 14 threads.
+
+The base revision's layout of the request-reset RTL
+---------------------------------------------------
+
+``make flow-gds`` ran the base again from its final global route on
+commit 986a532 (RTL of commit 421d24c; the stages' scripts as at commit
+31cbbb4), with the detailed route alone at 14 threads. The route's input
+record holds its thread count, so asking for 14 threads where the saved
+route had run at 8 routed again, and the stage removed the saved database
+as it began: the earlier route of 12,236 s was lost that way. The route
+took 7,589 s (its first iteration 49 minutes, its second 30) and left the
+same counts as the 8-thread route: 589 violations after its main passes,
+148 antenna nets, 2,909 violations after the antenna repair and 4 antenna
+nets. Running the other revision's ECOs beside a route now needs only
+``FLOW_ECO_THREADS``, which leaves the route's record as it is.
+
+The stages read::
+
+    flow: route, extracted, slow: setup WNS -0.622 ns, TNS -0.622 ns
+    flow: route, extracted, fast: hold WNS -0.001 ns, TNS -0.001 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.005 ns, TNS 0.000 ns
+    flow: took back the resizes of 1 cells on the kept nets
+    flow: ECO, extracted, slow: setup WNS -0.596 ns, TNS -0.597 ns
+    flow: ECO, extracted, fast: hold WNS 0.049 ns, TNS 0.000 ns
+    flow: eco took 3608 s, exit status 0
+    flow: eco_route took 1960 s, exit status 0   (0 violations, 0 antenna nets)
+    flow: ECO route, extracted, slow: setup WNS -0.581 ns, TNS -0.581 ns
+    flow: ECO route, extracted, slow: core_clk register arrivals 3.034 to 3.245 ns, spread 0.211 ns
+    flow: trim windows of 0.100 ns from 3.121 ns at slow and 1.311 ns at fast need 24 changed cells
+    flow: trimmed, on the extraction, slow: setup WNS -0.593 ns, TNS -0.612 ns
+    flow: limit round 1: 0 drivers over a limit, 0 sized up, 0 buffered
+    flow: sized, on the extraction, slow: setup WNS 0.072 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: setup WNS 0.066 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.050 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.121 to 3.225 ns, spread 0.104 ns
+    flow: trim ECO, extracted, fast: core_clk register arrivals 1.327 to 1.409 ns, spread 0.083 ns
+    flow: trim ECO, extracted: 0 pins over a slew or capacitance limit
+    flow: eco_trim took 1524 s, exit status 0
+
+The ECO's one miss, read on its database with its slow extraction, runs
+from ``keystream.gen_engine[0].read_pointer_q`` to
+``staging.plaintext_q[32]``, through an sg13g2_xor2_1 that drives 0.167 pF
+at 2.14 ns of slew and an sg13g2_buf_1 that drives 0.253 pF: nets across
+the SRAM rows, which the ECO keeps as routed and whose one resize it took
+back. The trim ECO's sizing pass, which may size the drivers of kept
+nets, repaired it. runs/base_request_reset.png shows this layout, drawn
+by flow/picture.py from its final DEF.
+
+``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` on commit 986a532 (its last check, the DRC, ended
+3,151 s after the start) read::
+
+    PASS  slack        42 of 42 items passed, 254 s
+    PASS  mutants      2 of 2 items passed, 1253 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: nothing fails under the pending row brume:mutants:all in signoff 1.6d: remove the row if its fault is mended
+    PASS  drc          3 of 3 items passed, 3151 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS brume: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup at slow is +0.163 ns in the functional mode (``fw_ready`` to the
+frame writer's output gate) and shift-mode recovery +0.745 ns
+(``core_rst_n`` to ``counter_mask[78]``); hold is +0.069 ns at fast and
++0.137 ns at typical, power 89.99 mW and IR drop 0.16%. The run was given
+``--record`` because the RTL change had moved its figures: excepted
+endpoints from 11,034 to 11,042, timed endpoints from 36,469 to 36,431,
+synthesized cells from 114,714 to 115,058, setup and hold slack by 0.015
+and 0.003 ns, cell area by +0.3%, wire length by -0.4% and power by
++1.1%. So its record check compared nothing; the next sign-off run
+compares against these figures. The mutants read 26 of 30 with 4, 16, 17
+and 23 surviving: mutant 22, which earlier runs left alive, was caught,
+and why was not looked into. The pending row stays, since earlier runs of
+the same command read 25. Every own check passed: register skew 0.104 ns at slow
+and 0.083 ns at fast, SRAM advance 0.717 to 0.859 ns at slow, and the
+request reset through the clear arcs to the action register +4.737 ns of
+setup and +1.581 ns of hold at slow. ``make handoff-base`` then wrote and
+checked the hand-off views (doc/integration.rst).
+
+The final revision's layout of this RTL was not run further this time:
+its detailed route alone takes about two hours at 14 threads, and a
+route beside the base's would have slowed both.
