@@ -150,6 +150,7 @@ f5be10f  8       0       1,280 s
 20303cf  15      0       1,847 s
 d518c9a  17      0       1,667 s
 31cbbb4  17      0       2,176 s
+986a532  17      0       2,056 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
@@ -163,4 +164,7 @@ the ``tool:`` rows (runs/mutants.rst). The run of commit d518c9a, on five
 cores beside the final revision's layout run, added the two mutant 23
 proofs and read the base's mutants as open under its tool row at 25 of 30. The run of commit 31cbbb4, on six
 cores beside both revisions' global routes, ran the reset-crossing test
-with its cases C and D.
+with its cases C and D. The run of commit 986a532, on five
+cores beside the base's sign-off run, is the last before the base's
+sign-off records, which change only documents, run records, a picture
+and runs/signoff.csv.
