@@ -6,7 +6,7 @@ FINAL_CONFIG = signoff/brume_final.toml
 FINAL_ROOT = $(FINAL_BUILD)/root
 FINAL_FLOW = $(abspath $(FINAL_BUILD))/flow
 
-.PHONY: final-rtl final-root final-place final-grt final-gds pin-compare
+.PHONY: final-rtl final-root final-place final-grt final-gds final-route-resume pin-compare
 
 # Patch a copy of the frozen base RTL
 # --fuzz=0 turns any fuzzy hunk into a reject, and a reject fails the target and removes the old copy.
@@ -52,6 +52,9 @@ final-grt: final-root $(FLOW_FLOORPLAN_ODB)
 
 final-gds: final-root $(FLOW_FLOORPLAN_ODB)
 	$(FINAL_MAKE) flow-gds
+
+final-route-resume: final-root $(FLOW_FLOORPLAN_ODB)
+	$(FINAL_MAKE) flow-route-resume
 
 # Compare the pins of both revisions' layouts
 pin-compare: $(FLOW_FINAL_ODB)

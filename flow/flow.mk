@@ -198,6 +198,25 @@ $(FLOW_BUILD)/route.inputs: $(FLOW_GRT_FINAL_ODB) flow-always
 $(FLOW_ROUTE_ODB): $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/route_detail.tcl)
 
+# Finish a detailed route whose stage stopped after its first pass
+# route_detail.tcl saves route_first.odb after the router's bounded iterations and before antenna repair. When a
+# session ends in the antenna part, route_resume.tcl runs that part from the saved database, at the thread count of
+# the route's input record. The record must be unchanged and older than the database: the target recomputes it
+# first, so any change of the route's inputs, its thread count included, fails the resume and leaves the full stage.
+.PHONY: flow-route-resume
+
+flow-route-resume: $(FLOW_BUILD)/route.inputs
+	@test -f $(FLOW_BUILD)/route_first.odb -a $(FLOW_BUILD)/route_first.odb -nt $(FLOW_BUILD)/route.inputs || \
+	  { echo "flow: no first route newer than the route's input record; run the route stage"; exit 1; }
+	@test ! -f $(FLOW_ROUTE_ODB) || { echo "flow: $(FLOW_ROUTE_ODB) exists; nothing to resume"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/logs
+	@set -o pipefail; start=$$(date +%s); \
+	$(FLOW_ENV) openroad -threads $(FLOW_ROUTE_THREADS) -no_init -no_splash -exit flow/route_resume.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/route_resume.log; status=$$?; \
+	echo "flow: route_resume took $$(( $$(date +%s) - start )) s, exit status $$status" | tee -a $(FLOW_BUILD)/logs/route_resume.log; \
+	[ $$status -eq 0 ] || rm -f $(FLOW_ROUTE_ODB); \
+	exit $$status
+
 # Extraction of the route, and the timing ECO on it
 FLOW_ROUTE_SPEF = $(FLOW_BUILD)/route.spef
 FLOW_ECO_ODB = $(FLOW_BUILD)/eco.odb
