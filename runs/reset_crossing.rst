@@ -408,9 +408,11 @@ synthesized cells from 114,714 to 115,058, setup and hold slack by 0.015
 and 0.003 ns, cell area by +0.3%, wire length by -0.4% and power by
 +1.1%. So its record check compared nothing; the next sign-off run
 compares against these figures. The mutants read 26 of 30 with 4, 16, 17
-and 23 surviving: mutant 22, which earlier runs left alive, was caught,
-and why was not looked into. The pending row stays, since earlier runs of
-the same command read 25. Every own check passed: register skew 0.104 ns at slow
+and 23 surviving. The draw follows the RTL, so its numbers name other
+mutants than on earlier RTL: its mutant 22 holds ``control_sync.status[2]``
+at 0 and was caught by the ``startup`` run, and the reset synchronizer's
+test-mode bypass, mutant 22 of earlier draws, was not drawn. The pending
+row stays, since earlier runs of the same command read 25. Every own check passed: register skew 0.104 ns at slow
 and 0.083 ns at fast, SRAM advance 0.717 to 0.859 ns at slow, and the
 request reset through the clear arcs to the action register +4.737 ns of
 setup and +1.581 ns of hold at slow. ``make handoff-base`` then wrote and
@@ -419,3 +421,17 @@ checked the hand-off views (doc/integration.rst).
 The final revision's layout of this RTL was not run further this time:
 its detailed route alone takes about two hours at 14 threads, and a
 route beside the base's would have slowed both.
+
+``make signoff SIGNOFF_REVISIONS=base SIGNOFF_JOBS=6`` on commit d1ac3ac,
+without ``--record``, ran beside the final revision's route and ECO (58
+minutes, its DRC ending 3,672 s after the start) and compared the record::
+
+    PASS  mutants      2 of 2 items passed, 3139 s
+    PASS  drc          3 of 3 items passed, 3672 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brume: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every recorded figure came out equal to the run of commit 986a532 (setup
++0.163 ns, hold +0.069 ns, 89.987 mW, 11,042 excepted endpoints), as did
+the mutant draw's survivors (4, 16, 17 and 23 of all modules, 94 and 101
+of the control draw), and every own check passed again.
