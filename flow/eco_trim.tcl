@@ -250,7 +250,8 @@ foreach tap $tap_names row $rows_before {
   dict set base $tap $row
 }
 set shifts [dict create]
-foreach position {0 1 2} masters $trim_masters {
+proc measure_trims {position masters} {
+  global tap_names tap_cells shifts slew_limit base
   foreach master $masters {
     set swapped [dict create]
     foreach tap $tap_names {
@@ -276,31 +277,38 @@ foreach position {0 1 2} masters $trim_masters {
     puts "flow: measured [dict size $swapped] taps with cell [expr {$position + 1}] as $master"
   }
 }
+foreach position {0 1 2} masters $trim_masters {
+  measure_trims $position $masters
+}
 
 # List every tap's trims with their estimated arrivals
-set trials [dict create]
-foreach tap $tap_names {
-  set cells [dict get $tap_cells $tap]
-  set choices [list [list {} 0 {0 0 0 0}]]
-  foreach cell $cells position [lsearch -all $cells *] {
-    set original [get_property [get_cells $cell] ref_name]
-    set grown {}
-    foreach choice $choices {
-      lassign $choice masters changes shift
-      lappend grown [list [concat $masters [list $original]] $changes $shift]
-      if {![dict exists $shifts $tap $position]} continue
-      dict for {master step} [dict get $shifts $tap $position] {
-        lappend grown [list [concat $masters [list $master]] [expr {$changes + 1}] \
-          [lmap a $shift b $step {expr {$a + $b}}]]
+proc list_trials {} {
+  global tap_names tap_cells shifts base trials
+  set trials [dict create]
+  foreach tap $tap_names {
+    set cells [dict get $tap_cells $tap]
+    set choices [list [list {} 0 {0 0 0 0}]]
+    foreach cell $cells position [lsearch -all $cells *] {
+      set original [get_property [get_cells $cell] ref_name]
+      set grown {}
+      foreach choice $choices {
+        lassign $choice masters changes shift
+        lappend grown [list [concat $masters [list $original]] $changes $shift]
+        if {![dict exists $shifts $tap $position]} continue
+        dict for {master step} [dict get $shifts $tap $position] {
+          lappend grown [list [concat $masters [list $master]] [expr {$changes + 1}] \
+            [lmap a $shift b $step {expr {$a + $b}}]]
+        }
       }
+      set choices $grown
     }
-    set choices $grown
+    dict set trials $tap [list $cells [lmap choice $choices {
+      lassign $choice masters changes shift
+      list $masters $changes {*}[lmap a [dict get $base $tap] b $shift {expr {$a + $b}}]
+    }]]
   }
-  dict set trials $tap [list $cells [lmap choice $choices {
-    lassign $choice masters changes shift
-    list $masters $changes {*}[lmap a [dict get $base $tap] b $shift {expr {$a + $b}}]
-  }]]
 }
+list_trials
 
 # Choose the trims
 # A window of 0.1 ns at each corner is slid over the arrivals in steps of 4 ps, between the latest of the taps'
@@ -360,8 +368,33 @@ while {$best eq "" && $window < 0.15e-9} {
   set window [expr {$window + 10e-12}]
   set best [choose_trims $window]
 }
+# Without a fit, delay cells at the taps
+# A tap without pads above it has only its own buffer to trim. On the final revision's ECO route of commit
+# d1ac3ac, clock_tap_10 (11 registers, no pad) came 0.1 ns ahead of the other early taps at slow, where a tap
+# buffer of sg13g2_buf_1 moves it 0.08 ns, and no window up to 0.15 ns fitted. The delay cells are as wide as the
+# tap buffer and move a tap 0.19 to 0.28 ns at slow, so with them the window of 0.1 ns is reached only by moving
+# nearly every tap later (58 changed cells there, the registers' mean 0.146 ns later, which would take the SRAM
+# clock advance past its window of 1.0 ns). Here the windows of 0.10 to 0.12 ns are tried and the one that needs
+# the fewest changed cells is taken, the smaller on a tie: 0.12 ns keeps 0.03 ns of the specification's skew for
+# the route.
 if {$best eq ""} {
-  utl::error FLW 122 "no trim fits every tap within the specification's skew of 0.15 ns"
+  note "no trim fits every tap within 0.15 ns with the taps' own sizes; the taps take delay cells too"
+  measure_trims 0 {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  list_trials
+  foreach window {0.10e-9 0.11e-9 0.12e-9} {
+    set fit [choose_trims $window]
+    if {$fit eq ""} continue
+    note [format "window of %.3f ns with delay cells at the taps needs %d changed cells" [expr {$window * 1e9}] \
+      [lindex $fit 0]]
+    if {$best eq "" || [lindex $fit 0] < [lindex $best 0]} {
+      set best $fit
+      set best_window $window
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 122 "no trim fits every tap within the specification's skew of 0.15 ns"
+  }
+  set window $best_window
 }
 lassign $best total window_slow window_fast picks
 note [format "trim windows of %.3f ns from %.3f ns at slow and %.3f ns at fast need %d changed cells" \
