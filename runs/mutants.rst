@@ -621,3 +621,40 @@ Run                                            Result
 =============================================  ==========================================
 
 The survivors 4, 16, 17 and 22 stay, within the bar of four.
+
+The draw on the request-reset RTL
+---------------------------------
+
+The draw follows the RTL, so a mutant's number names another change on
+other RTL. Two base sign-off runs of the request-reset RTL (``make signoff
+SIGNOFF_REVISIONS=base`` on commits 986a532 and d1ac3ac) drew the same
+mutants and read the same result::
+
+    all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught
+    note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+====  ================================================  ====================================================
+No.   Mutant                                            Same change on earlier RTL
+====  ================================================  ====================================================
+4     ``send_done_q & ~discard`` inverted in the frame  4 (Survivors above): no port shows it.
+      writer's ``started_q``
+16    slot 2's frame address SRAM enabled in test mode  17 above: seen only at the SRAM pins, by ``make
+                                                        pin-watch``.
+17    snapshot bit 86 stuck at 0                        18 above: ``VERIFIED_COUNT`` bit 22.
+23    ``ghash.last_q`` not reset                        23 above: ``make last-reset`` proves that it changes
+                                                        no output.
+94    ``~discard`` stuck at 1 in the frame writer's     94 above.
+      ``incoming`` (control draw)
+101   ``~read_slot[1]`` stuck at 1 in the staging       101 above.
+      data select (control draw)
+====  ================================================  ====================================================
+
+Mutant 22 of this draw holds ``control_sync.status[2]`` at 0, and the
+``startup`` run catches it. The reset synchronizer's test-mode bypass,
+mutant 22 of the earlier draws, is not drawn. With mutant 23 a survivor the
+base reaches 26 of 30, and it would reach at least 26 if the command set 23
+aside and redrew it, so the base's pending row covered nothing (the
+command's note read ``nothing fails under the pending row
+brume:mutants:all``) and was removed. No survivor was traced again on this
+RTL: the table rests on the earlier traces of the same changes.
