@@ -206,7 +206,9 @@ eco_route_final.png that of commit 40f4613 (eco_route_signoff.rst) and
 trim_eco_final.png that of commit b6531c0 (trim_eco.rst), and
 base_units.png the base of commit eab72fb on the reset-crossing RTL
 (reset_crossing.rst), and base_request_reset.png the base of commit
-986a532 on the request-reset RTL (reset_crossing.rst), all written by
+986a532 on the request-reset RTL (reset_crossing.rst), and
+final_request_reset.png the final revision of commit 87a9dcf on that RTL
+(reset_crossing.rst), all written by
 flow/picture.py from the final DEF. The pictures place_two_engines.png, place_one_engine.png and
 place_grown_outline.png are written by flow/picture.py from each run's DEF.
 They show the cell outlines, the SRAMs and the pins, and the hatched

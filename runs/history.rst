@@ -151,6 +151,7 @@ f5be10f  8       0       1,280 s
 d518c9a  17      0       1,667 s
 31cbbb4  17      0       2,176 s
 986a532  17      0       2,056 s
+f8bb173  17      0       2,146 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
@@ -167,4 +168,6 @@ cores beside both revisions' global routes, ran the reset-crossing test
 with its cases C and D. The run of commit 986a532, on five
 cores beside the base's sign-off run, is the last before the base's
 sign-off records, which change only documents, run records, a picture
-and runs/signoff.csv.
+and runs/signoff.csv. The run of commit f8bb173, on five
+cores beside the final revision's sign-off run, is the first without the
+base's mutant pending row.

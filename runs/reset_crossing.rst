@@ -435,3 +435,82 @@ Every recorded figure came out equal to the run of commit 986a532 (setup
 +0.163 ns, hold +0.069 ns, 89.987 mW, 11,042 excepted endpoints), as did
 the mutant draw's survivors (4, 16, 17 and 23 of all modules, 94 and 101
 of the control draw), and every own check passed again.
+
+The final revision's layout of the request-reset RTL
+----------------------------------------------------
+
+The final revision's detailed route of this RTL had run at 7 threads to
+its first save (``route_first.odb``, 578 violations after iteration 4)
+when an earlier session ended. ``make final-route-resume
+FLOW_ROUTE_THREADS=7`` (commit d1ac3ac) ran the route stage's antenna
+part from that database in 1,062 s (160 antenna nets, 317 diodes, 953
+violations after the second route, 3 antenna nets), and ``make final-gds
+FLOW_ROUTE_THREADS=7 FLOW_ECO_THREADS=14`` went on from there::
+
+    flow: route, extracted, slow: setup WNS -0.343 ns, TNS -9.658 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.019 ns, TNS 0.000 ns
+    flow: eco took 3878 s, exit status 0
+    flow: ECO, extracted, slow: setup WNS -0.067 ns, TNS -0.067 ns
+    flow: ECO, extracted, fast: hold WNS -0.006 ns, TNS -0.006 ns
+    flow: eco_route took 968 s, exit status 0   (0 violations)
+    flow: ECO route, extracted, slow: core_clk register arrivals 3.007 to 3.266 ns, spread 0.259 ns
+    [ERROR FLW-0122] no trim fits every tap within the specification's skew of 0.15 ns
+
+The trim ECO measured every tap's trims on the extraction (a probe script,
+not committed, that runs the stage up to its choice). ``clock_tap_10``
+(11 registers, no pad above it) arrived at 3.007 to 3.011 ns at slow, and
+its smallest buffer moves it only to 3.091 ns, while ``clock_tap_24``
+(an sg13g2_buf_16 tap) can come no earlier than 3.256 ns: 0.165 ns apart.
+Commit 87a9dcf lets the taps take delay cells, which are as wide as the
+tap buffer, when no trim of the taps' own sizes fits, and then takes the
+window of 0.10 to 0.12 ns that needs the fewest changed cells. The
+probe's counts were 58 changed cells at 0.10 ns (the registers' mean
+0.146 ns later, past the SRAM advance window), 21 at 0.11 ns and 17 at
+0.12 ns. The stage then read::
+
+    flow: trim windows of 0.120 ns from 3.136 ns at slow and 1.309 ns at fast need 17 changed cells
+    flow: trimmed, on the extraction, slow: core_clk register arrivals 3.140 to 3.256 ns, spread 0.116 ns
+    flow: trim ECO, extracted, slow: setup WNS 0.062 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, fast: hold WNS 0.049 ns, TNS 0.000 ns
+    flow: trim ECO, extracted, slow: core_clk register arrivals 3.140 to 3.256 ns, spread 0.116 ns
+    flow: trim ECO, extracted, fast: core_clk register arrivals 1.335 to 1.426 ns, spread 0.091 ns
+    flow: trim ECO, extracted: 0 pins over a slew or capacitance limit
+    flow: eco_trim took 2241 s, exit status 0
+
+The base's trim ECO ran again with the changed script (``make
+flow-gds``), chose the same 24 cells in the same windows as before, and
+wrote an ``eco_trim.odb`` with the same SHA-256 as the signed-off one
+(77b62d23...), so the base's layout and sign-off are unchanged.
+runs/final_request_reset.png shows the final revision's layout, drawn by
+flow/picture.py from its final DEF.
+
+``make signoff SIGNOFF_REVISIONS=final`` called ``make final-gds``
+without ``FLOW_ROUTE_THREADS=7``: the route's input record then read 14
+threads, and the route stage started and removed ``route.odb`` before it
+was stopped. The record was written back to its 7-thread content and
+``make final-route-resume FLOW_ROUTE_THREADS=7`` was started again to
+rebuild that database. A sign-off run on commit f8bb173 with the stage
+marked done (``make -o final-gds signoff SIGNOFF_REVISIONS=final``) was
+started twice: the first, started under ``make -n`` by mistake, ran to
+its end but its output was lost, since the second run emptied the folder;
+the second was stopped at the session's end. Its checks that ended
+before the stop read::
+
+    PASS  bench        17 of 17 items passed, 43 s
+    PASS  placement    3 of 3 items passed, 55 s
+    PASS  antenna      1 of 1 items passed, 133 s
+    PASS  macros       11 of 11 items passed, 227 s
+    PASS  coverage     7 of 7 items passed, 241 s
+    PASS  electrical   19 of 19 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  crossings    18 of 18 items passed, 274 s
+    PASS  slack        42 of 42 items passed, 276 s
+    PASS  corners      12 of 12 items passed, 278 s
+    PASS  clocks       22 of 22 items passed, 452 s
+    PASS  exceptions   3 of 3 items passed, 455 s
+    PASS  sdc          24 of 24 items passed, 456 s
+    PASS  frozen       4 of 4 items passed, 618 s
+
+The final revision is therefore not signed off: its DRC, LVS, power, IR,
+mutant and other checks, its own checks and its hand-off views have not
+been read on this layout.
