@@ -494,7 +494,7 @@ marked done (``make -o final-gds signoff SIGNOFF_REVISIONS=final``) was
 started twice: the first, started under ``make -n`` by mistake, ran to
 its end but its output was lost, since the second run emptied the folder;
 the second was stopped at the session's end. Its checks that ended
-before the stop read::
+before the stop, every one a pass, read::
 
     PASS  bench        17 of 17 items passed, 43 s
     PASS  placement    3 of 3 items passed, 55 s
@@ -510,7 +510,22 @@ before the stop read::
     PASS  exceptions   3 of 3 items passed, 455 s
     PASS  sdc          24 of 24 items passed, 456 s
     PASS  frozen       4 of 4 items passed, 618 s
+    PASS  gatesim      24 of 24 items passed, 934 s
+    PASS  power        5 of 5 items passed, 953 s
+    PASS  routing      6 of 6 items passed, 1278 s
+    PASS  mutants      2 of 2 items passed, 1448 s
+            note: nothing fails under the pending row brume_final:mutants:all in signoff 1.6d: remove the row if its fault is mended
+    PASS  ir           2 of 2 items passed, 1496 s
+    PASS  rtl          6 of 6 items passed, 1591 s
+    PASS  lvs          11 of 11 items passed, 1607 s
 
-The final revision is therefore not signed off: its DRC, LVS, power, IR,
-mutant and other checks, its own checks and its hand-off views have not
-been read on this layout.
+The mutants of the final revision's draw survive as 5, 16, 17 and 23
+(the base's 4, 16, 17 and 23) and 94, 102 and 103 of the control draw.
+The final revision is not signed off: its DRC and the checks after it
+(goals, faults, record), its own checks, the clock check and its hand-off views have not been read
+on this layout. The own checks that run beside it had ended from
+``final-reset-x`` to ``final-fault-inject`` without a failure (reset
+crossing 4 of 4, scan pulse 0 of 47 phases failed, scan shift flush
+passed, pin comparison among them), and ``final-fault-inject-netlist``
+was stopped while it built. The rebuilt ``route.odb`` came out with the SHA-256 that
+the ECO's input record holds (6a81da48...), so the later stages stand.
