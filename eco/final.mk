@@ -40,9 +40,14 @@ final-root: final-rtl
 # Run the flow on the final revision in the base's outline
 # The floorplan copies the outline, rows, macro places and pins from the base's floorplan database, so the two
 # revisions can be laid out side by side; the power grid is built by the base's script on that floorplan.
+# The final revision's route and ECO stages run at their own thread counts, which their input records hold, whatever
+# counts the base is given.
+FINAL_ROUTE_THREADS ?= 7
+FINAL_ECO_THREADS ?= 14
 FINAL_MAKE = $(MAKE) --no-print-directory -C $(FINAL_ROOT) -f $(CURDIR)/flow/flow.mk SHELL=/bin/bash \
 	FLOW_BUILD=$(FINAL_FLOW) FLOW_FLOORPLAN_SCRIPT=flow/floorplan_final.tcl FLOW_EAST_DENSITY=90 \
-	FLOW_FLOORPLAN_START=$(abspath $(FLOW_FLOORPLAN_ODB))
+	FLOW_FLOORPLAN_START=$(abspath $(FLOW_FLOORPLAN_ODB)) \
+	FLOW_ROUTE_THREADS=$(FINAL_ROUTE_THREADS) FLOW_ECO_THREADS=$(FINAL_ECO_THREADS)
 
 final-place: final-root $(FLOW_FLOORPLAN_ODB)
 	$(FINAL_MAKE) flow-place

@@ -2,10 +2,11 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
-# Detailed routing runs on its own count, the most cores that the machine can give one run.
-FLOW_ROUTE_THREADS ?= 14
-# The ECO stages after it have their own count, so that one revision's ECOs can run beside the other's route.
-FLOW_ECO_THREADS ?= $(FLOW_ROUTE_THREADS)
+# Detailed routing runs on its own count. The base routes at 8 threads and the final revision at 7 (FINAL_ROUTE_THREADS),
+# so that both revisions' routes run side by side on the machine's 15 cores.
+FLOW_ROUTE_THREADS ?= 8
+# The ECO stages after it have their own count; they run one revision at a time.
+FLOW_ECO_THREADS ?= 14
 NUM_ENGINES ?= 2
 
 FLOW_OPENROAD = openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit
