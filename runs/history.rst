@@ -152,6 +152,7 @@ d518c9a  17      0       1,667 s
 31cbbb4  17      0       2,176 s
 986a532  17      0       2,056 s
 f8bb173  17      0       2,146 s
+e3c14d6  17      0       2,269 s
 =======  ======  ======  =============
 
 The run of commit 2b5865a (*) ran on five cores beside a layout run, with
@@ -170,4 +171,8 @@ cores beside the base's sign-off run, is the last before the base's
 sign-off records, which change only documents, run records, a picture
 and runs/signoff.csv. The run of commit f8bb173, on five
 cores beside the final revision's sign-off run, is the first without the
-base's mutant pending row.
+base's mutant pending row. The run of commit e3c14d6, on five cores
+beside both revisions' placement, clock tree and global route on a new
+machine, is the first without any pending row: the final revision's
+mutants passed at 26 of 30 (survivors 5, 16, 17 and 23; control 17 of
+20, survivors 94, 102 and 103).

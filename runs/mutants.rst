@@ -658,3 +658,13 @@ aside and redrew it, so the base's pending row covered nothing (the
 command's note read ``nothing fails under the pending row
 brume:mutants:all``) and was removed. No survivor was traced again on this
 RTL: the table rests on the earlier traces of the same changes.
+
+The final revision's row went the same way. Its mutants read 26 of 30
+with survivors 5, 16, 17 and 23 (the base's 4, 16, 17 and 23) and 17 of
+20 in the control draw (94, 102 and 103) in CI of commit f8bb173 and in
+the final sign-off run stopped on that commit, each with the note that
+nothing failed under ``brume_final:mutants:all``. The row was removed
+with signoff/pending in commit e3c14d6, whose CI read the same survivors
+and passed with no pending row:
+
+    PASS  mutants      2 of 2 items passed, 1580 s
