@@ -115,6 +115,9 @@ reset_crossing, tree fix    trim ECO    +0.039    0.000     +0.039     -        
 reset_crossing, eab72fb     sign-off    +0.077    0.000     +0.072     -         0      1,004,918
 final_east, f80756a         final grt   -0.034    -0.195    +0.049     0         -      n/a
 final_rtl_checks, 649b9b7   bench       -         -         -          -         -      -
+reset_crossing, fc9bd14 b   final grt   +0.019    0.000     +0.006     0         -      n/a
+reset_crossing, fc9bd14 b   detail rt.  -0.622    -0.622    -0.001     -         2909   -
+reset_crossing, fc9bd14 f   final grt   -0.379    -0.379    +0.040     0         -      n/a
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -189,7 +192,10 @@ global routes, the base's route and ECO route with their own extraction,
 the base's final global route after the clock tree fix, and that run's
 ECO route, trim ECO and sign-off; the final_east row is the final
 revision's final global route with the east column's partial blockage
-(runs/reset_crossing.rst).
+(runs/reset_crossing.rst). The fc9bd14 rows are the rebuild of both
+revisions (b, the base; f, the final revision) from the committed files
+on a new machine: final global routes, and the base's route with its own
+extraction, each equal to its earlier build.
 
 The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.

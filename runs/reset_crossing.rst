@@ -529,3 +529,47 @@ crossing 4 of 4, scan pulse 0 of 47 phases failed, scan shift flush
 passed, pin comparison among them), and ``final-fault-inject-netlist``
 was stopped while it built. The rebuilt ``route.odb`` came out with the SHA-256 that
 the ECO's input record holds (6a81da48...), so the later stages stand.
+
+Both layouts rebuilt from the committed files on a new machine
+--------------------------------------------------------------
+
+The layouts above were built on a machine that has since been replaced,
+and the new machine's build folder began empty, so both revisions'
+layouts are rebuilt from the committed files. Commit fc9bd14 gives the
+base's detailed route 8 threads and the final revision's 7
+(``FINAL_ROUTE_THREADS``, which every ``final-*`` target passes), with
+the ECO stages at 14, so that both routes run side by side and ``make
+signoff`` asks the final revision's stages for the counts that their
+records hold. The stages up to the final global route ran side by side
+at four threads each, and each revision's figures came out equal to its
+earlier build's (base: setup +0.019 ns at slow, hold +0.006 ns at fast;
+final: setup -0.379 ns, hold +0.040 ns; overflow 0)::
+
+    base:  flow: place took 266 s; cts 613 s; grt 1515 s; grt_final 898 s
+    final: flow: place took 280 s; cts 623 s; grt 1498 s; grt_final 880 s
+    base:  flow: final global route, slow: setup WNS 0.019 ns, TNS 0.000 ns
+    base:  flow: final global route, fast: hold WNS 0.006 ns, TNS 0.000 ns
+    final: flow: final global route, slow: setup WNS -0.379 ns, TNS -0.379 ns
+    final: flow: final global route, fast: hold WNS 0.040 ns, TNS 0.000 ns
+
+The two detailed routes then ran side by side from commit fc9bd14. The
+base's, at 8 threads, left the counts of its 14-thread route of commit
+986a532, and its extraction and repair read the figures of that build::
+
+    flow: detailed route left 589 violations
+    flow: 148 nets break the antenna rules after routing
+    flow: detailed route left 2909 violations after antenna repair
+    flow: 4 nets break the antenna rules after repair
+    flow: route took 11259 s, exit status 0
+    flow: route, extracted, slow: setup WNS -0.622 ns, TNS -0.622 ns
+    flow: route, extracted, fast: hold WNS -0.001 ns, TNS -0.001 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.005 ns, TNS 0.000 ns
+
+The final revision's route, at 7 threads, reached its first save with
+the counts of its earlier 7-thread route (578 violations after iteration
+4, 160 nets breaking the antenna rules) about 4 hours after its start.
+Neither revision's layout had reached GDS on this machine when these
+records were written, so neither is signed off here: the base's
+sign-off stands on commit 986a532, and the final revision's sign-off
+needs the base's routed database as well, for its frozen-outline check
+and the pin comparison.
