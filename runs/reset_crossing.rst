@@ -565,11 +565,34 @@ base's, at 8 threads, left the counts of its 14-thread route of commit
     flow: route, extracted, fast: hold WNS -0.001 ns, TNS -0.001 ns
     flow: route, repaired, test_mode free, slow: setup WNS 0.005 ns, TNS 0.000 ns
 
+The base's ECO (4,149 s at 14 threads, beside the final revision's
+route) read the figures of its earlier build as well::
+
+    flow: ECO, extracted, slow: setup WNS -0.596 ns, TNS -0.597 ns
+    flow: ECO, extracted, fast: hold WNS 0.049 ns, TNS 0.000 ns
+
 The final revision's route, at 7 threads, reached its first save with
 the counts of its earlier 7-thread route (578 violations after iteration
-4, 160 nets breaking the antenna rules) about 4 hours after its start.
-Neither revision's layout had reached GDS on this machine when these
-records were written, so neither is signed off here: the base's
-sign-off stands on commit 986a532, and the final revision's sign-off
-needs the base's routed database as well, for its frozen-outline check
-and the pin comparison.
+4, 160 nets breaking the antenna rules). Its antenna part, run on in the
+same session, then left more than the earlier build's part resumed from
+the saved database (``make final-route-resume``, commit d1ac3ac), which
+had left 953 violations and 3 antenna nets::
+
+    flow: detailed route left 578 violations
+    flow: 160 nets break the antenna rules after routing
+    flow: detailed route left 3656 violations after antenna repair
+    flow: 6 nets break the antenna rules after repair
+    flow: route took 15954 s, exit status 0
+    flow: route, extracted, slow: setup WNS -0.343 ns, TNS -9.578 ns
+    flow: route, extracted, fast: hold WNS 0.004 ns, TNS 0.000 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.019 ns, TNS 0.000 ns
+
+So the route stage does not give the same database when run whole as
+when resumed from its first save, and the final revision's layout from
+here on is not the one of commit 87a9dcf; its ECO, ECO route and trim
+ECO must clear the violations and antenna nets again, and their figures
+replace that layout's. Neither revision's layout had reached GDS on this
+machine when these records were written, so neither is signed off here:
+the base's sign-off stands on commit 986a532, and the final revision's
+sign-off needs the base's routed database as well, for its
+frozen-outline check and the pin comparison.
