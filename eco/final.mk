@@ -42,7 +42,7 @@ final-root: final-rtl
 # revisions can be laid out side by side; the power grid is built by the base's script on that floorplan.
 # The final revision's route and ECO stages run at their own thread counts, which their input records hold, whatever
 # counts the base is given.
-FINAL_ROUTE_THREADS ?= 7
+FINAL_ROUTE_THREADS ?= 9
 FINAL_ECO_THREADS ?= 14
 FINAL_MAKE = $(MAKE) --no-print-directory -C $(FINAL_ROOT) -f $(CURDIR)/flow/flow.mk SHELL=/bin/bash \
 	FLOW_BUILD=$(FINAL_FLOW) FLOW_FLOORPLAN_SCRIPT=flow/floorplan_final.tcl FLOW_EAST_DENSITY=90 \

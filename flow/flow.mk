@@ -2,9 +2,11 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
-# Detailed routing runs on its own count. The base routes at 8 threads and the final revision at 7 (FINAL_ROUTE_THREADS),
-# so that both revisions' routes run side by side on the machine's 15 cores.
-FLOW_ROUTE_THREADS ?= 8
+# Detailed routing runs on its own count. The base routes at 6 threads and the final revision at 9 (FINAL_ROUTE_THREADS),
+# so that both revisions' routes run side by side on the machine's 15 cores and end near each other: on commit fc9bd14
+# the final revision's route stage took 15,954 s at 7 threads and the base's 11,259 s at 8. The router left the same
+# counts at 8 and at 14 threads on the base (commits fc9bd14 and 986a532), so the count sets only the time.
+FLOW_ROUTE_THREADS ?= 6
 # The ECO stages after it have their own count; they run one revision at a time.
 FLOW_ECO_THREADS ?= 14
 NUM_ENGINES ?= 2
