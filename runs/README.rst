@@ -118,6 +118,7 @@ final_rtl_checks, 649b9b7   bench       -         -         -          -        
 reset_crossing, fc9bd14 b   final grt   +0.019    0.000     +0.006     0         -      n/a
 reset_crossing, fc9bd14 b   detail rt.  -0.622    -0.622    -0.001     -         2909   -
 reset_crossing, fc9bd14 f   final grt   -0.379    -0.379    +0.040     0         -      n/a
+reset_crossing, 2b800c3 f   detail rt.  -0.343    -9.578    +0.004     -         3656   -
 ==========================  ==========  ========  ========  =========  ========  =====  ===============
 
 Clock tree and global route rows have propagated clocks and both corners
@@ -195,7 +196,10 @@ revision's final global route with the east column's partial blockage
 (runs/reset_crossing.rst). The fc9bd14 rows are the rebuild of both
 revisions (b, the base; f, the final revision) from the committed files
 on a new machine: final global routes, and the base's route with its own
-extraction, each equal to its earlier build.
+extraction, each equal to its earlier build. The 2b800c3 row is the
+final revision's route stage of the third build, on the next new
+machine, with its own extraction; it equals that revision's route of
+the rebuild of commit fc9bd14.
 
 The sign-off rows have extracted parasitics at each corner alone, as
 sign-off times them; its hold is the worst over every corner and mode.

@@ -175,4 +175,5 @@ base's mutant pending row. The run of commit e3c14d6, on five cores
 beside both revisions' placement, clock tree and global route on a new
 machine, is the first without any pending row: the final revision's
 mutants passed at 26 of 30 (survivors 5, 16, 17 and 23; control 17 of
-20, survivors 94, 102 and 103).
+20, survivors 94, 102 and 103). The landing CI of commit 0e9c895 passed
+in 943 s.

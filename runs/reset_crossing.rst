@@ -596,3 +596,47 @@ machine when these records were written, so neither is signed off here:
 the base's sign-off stands on commit 986a532, and the final revision's
 sign-off needs the base's routed database as well, for its
 frozen-outline check and the pin comparison.
+
+Both layouts built again on a second new machine
+------------------------------------------------
+
+The machine of the rebuild above was replaced in turn, before either
+revision reached GDS, and the new machine's build folder began empty.
+Commit 2b800c3 routes the base at 6 threads and the final revision at 9,
+so that the two routes, run side by side (``make -j2 flow-gds
+final-gds``), end nearer each other; the stages before the route ran at
+four threads each. Each revision's stages to the final global route
+gave the figures of both earlier builds::
+
+    base:  flow: place took 206 s; cts 523 s; grt 1125 s; grt_final 667 s
+    final: flow: place took 214 s; cts 528 s; grt 1113 s; grt_final 647 s
+    base:  flow: final global route, slow: setup WNS 0.019 ns, TNS 0.000 ns
+    base:  flow: final global route, fast: hold WNS 0.006 ns, TNS 0.000 ns
+    final: flow: final global route, slow: setup WNS -0.379 ns, TNS -0.379 ns
+    final: flow: final global route, fast: hold WNS 0.040 ns, TNS 0.000 ns
+
+The final revision's route stage at 9 threads left the counts of its
+7-thread run of commit fc9bd14 at both saves, in 13,603 s against
+15,954 s, and its extraction and repair read that run's figures::
+
+    flow: detailed route left 578 violations
+    flow: 160 nets break the antenna rules after routing
+    flow: detailed route left 3656 violations after antenna repair
+    flow: 6 nets break the antenna rules after repair
+    flow: route took 13603 s, exit status 0
+    flow: route, extracted, slow: setup WNS -0.343 ns, TNS -9.578 ns
+    flow: route, extracted, fast: hold WNS 0.004 ns, TNS 0.000 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.019 ns, TNS 0.000 ns
+
+The router's violations after each of the five passes of the first
+route, and each pass's time, were (from the route logs)::
+
+    final, 9 threads: 71,267 (63 min), 41,041 (55), 39,940 (51), 3,486 (25), 578 (8)
+    base,  6 threads: 66,419 (67 min), 36,876 (58), 35,396 (59), 3,060 (22), 589 (12)
+
+so the third pass, which cleared under 4% of the violations, took about
+a quarter of the first route's time, and the antenna part after the first
+save took 20 minutes on the final revision (11,506 violations after its
+first pass, 3,656 after its second). The base's route at 6 threads
+reached its first save with the counts of its 8- and 14-thread routes
+(589 violations, 148 antenna nets).
