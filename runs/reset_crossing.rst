@@ -637,6 +637,19 @@ route, and each pass's time, were (from the route logs)::
 so the third pass, which cleared under 4% of the violations, took about
 a quarter of the first route's time, and the antenna part after the first
 save took 20 minutes on the final revision (11,506 violations after its
-first pass, 3,656 after its second). The base's route at 6 threads
-reached its first save with the counts of its 8- and 14-thread routes
-(589 violations, 148 antenna nets).
+first pass, 3,656 after its second). The base's route stage at 6
+threads left the counts of its 8- and 14-thread routes at both saves, in
+15,276 s, and its extraction and repair read the figures of its earlier
+builds::
+
+    flow: detailed route left 589 violations
+    flow: 148 nets break the antenna rules after routing
+    flow: detailed route left 2909 violations after antenna repair
+    flow: 4 nets break the antenna rules after repair
+    flow: route took 15276 s, exit status 0
+    flow: route, extracted, slow: setup WNS -0.622 ns, TNS -0.622 ns
+    flow: route, extracted, fast: hold WNS -0.001 ns, TNS -0.001 ns
+    flow: route, repaired, test_mode free, slow: setup WNS 0.005 ns, TNS 0.000 ns
+
+Both revisions' ECOs were running, at 14 threads each, when these
+records were written.
